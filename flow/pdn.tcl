@@ -20,18 +20,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
-# Each M8 tie runs midway between two rails (11.5 rows up, then every 40 rows), clear of the stacks
-# of both nets. A wider tie, or one over a rail, cut whole rails off their straps.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.05 -pitch 10.8 -offset 3.105 -nets {VDD VSS}
+# Each M8 tie runs midway between two rails, clear of the stacks of both nets, one for each net every
+# four rows. A wider tie, or one over a rail, cut whole rails off their straps. Ties every 40 rows
+# left straps away from a bump fed through 54 ohm a square, and SRAMs on them dropped 20%.
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.46 -pitch 1.08 -offset 0.135 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
-# a narrow stack keeps M3 to M7 open for signals under every strap
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# A narrow stack keeps M3 to M7 open for signals under every strap. The cut pitch sets V6 and V8
+# cuts apart by the rule's 45 and 57 nm, where the default arrays stand 34 and 38 nm apart.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.098 0.098}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # sram stripes to M9
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_2048x39 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.098 0.098}
 
 # pll rail on the core strap columns, VSS first so that it lines up with the core VSS straps
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
