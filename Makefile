@@ -8,8 +8,11 @@ export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOW_GPL_TIMING ?= 1
+# Repair after global route is off by default. Its repair_design runs single-threaded for over 20 minutes
+# at this size, and repair now runs after the tree.
+FLOW_GRT_REPAIR ?= 0
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(OUT) FLOW_LIBS=$(OUT)/lib DESIGN_JSON=$(DESIGN_JSON) FLOW_THREADS=$(THREADS) \
-  FLOW_GPL_TIMING=$(FLOW_GPL_TIMING)
+  FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) FLOW_GRT_REPAIR=$(FLOW_GRT_REPAIR)
 
 .PHONY: all synth floorplan scan pdn gplace stitch place cts post_cts grt drt final gds bumps check check_bad early ci libs bench_1536 reset_x reset_x_bad views targets targets_bad scan_sim scan_sim_bad signoff clean_flow
 
