@@ -428,8 +428,10 @@ sources.VSS = [
   ["M9", 37.712, 207.000],
   ["M9", 44.112, 233.000],
   ["M9", 44.112, 240.000],
+  ["M9", 44.112, 247.000],
   ["M9", 37.712, 233.000],
   ["M9", 37.712, 240.000],
+  ["M9", 37.712, 247.000],
   ["M9", 82.512, 33.000],
   ["M9", 82.512, 40.000],
   ["M9", 82.512, 47.000],
@@ -462,8 +464,10 @@ sources.VSS = [
   ["M9", 76.112, 207.000],
   ["M9", 82.512, 233.000],
   ["M9", 82.512, 240.000],
+  ["M9", 82.512, 247.000],
   ["M9", 76.112, 233.000],
   ["M9", 76.112, 240.000],
+  ["M9", 76.112, 247.000],
   ["M9", 127.312, 33.000],
   ["M9", 127.312, 40.000],
   ["M9", 127.312, 47.000],
@@ -511,10 +515,13 @@ sources.VSS = [
   ["M9", 114.512, 207.000],
   ["M9", 127.312, 233.000],
   ["M9", 127.312, 240.000],
+  ["M9", 127.312, 247.000],
   ["M9", 120.912, 233.000],
   ["M9", 120.912, 240.000],
+  ["M9", 120.912, 247.000],
   ["M9", 114.512, 233.000],
   ["M9", 114.512, 240.000],
+  ["M9", 114.512, 247.000],
   ["M9", 165.712, 33.000],
   ["M9", 165.712, 40.000],
   ["M9", 165.712, 47.000],
@@ -562,10 +569,13 @@ sources.VSS = [
   ["M9", 152.912, 207.000],
   ["M9", 165.712, 233.000],
   ["M9", 165.712, 240.000],
+  ["M9", 165.712, 247.000],
   ["M9", 159.312, 233.000],
   ["M9", 159.312, 240.000],
+  ["M9", 159.312, 247.000],
   ["M9", 152.912, 233.000],
   ["M9", 152.912, 240.000],
+  ["M9", 152.912, 247.000],
   ["M9", 204.112, 33.000],
   ["M9", 204.112, 40.000],
   ["M9", 204.112, 47.000],
@@ -598,8 +608,10 @@ sources.VSS = [
   ["M9", 197.712, 207.000],
   ["M9", 204.112, 233.000],
   ["M9", 204.112, 240.000],
+  ["M9", 204.112, 247.000],
   ["M9", 197.712, 233.000],
   ["M9", 197.712, 240.000],
+  ["M9", 197.712, 247.000],
   ["M9", 242.512, 33.000],
   ["M9", 242.512, 40.000],
   ["M9", 242.512, 47.000],
@@ -632,8 +644,10 @@ sources.VSS = [
   ["M9", 236.112, 207.000],
   ["M9", 242.512, 233.000],
   ["M9", 242.512, 240.000],
+  ["M9", 242.512, 247.000],
   ["M9", 236.112, 233.000],
   ["M9", 236.112, 240.000],
+  ["M9", 236.112, 247.000],
   ["M9", 287.312, 33.000],
   ["M9", 287.312, 40.000],
   ["M9", 287.312, 47.000],
@@ -681,10 +695,13 @@ sources.VSS = [
   ["M9", 274.512, 207.000],
   ["M9", 287.312, 233.000],
   ["M9", 287.312, 240.000],
+  ["M9", 287.312, 247.000],
   ["M9", 280.912, 233.000],
   ["M9", 280.912, 240.000],
+  ["M9", 280.912, 247.000],
   ["M9", 274.512, 233.000],
   ["M9", 274.512, 240.000],
+  ["M9", 274.512, 247.000],
   ["M9", 325.712, 33.000],
   ["M9", 325.712, 40.000],
   ["M9", 325.712, 47.000],
@@ -732,14 +749,17 @@ sources.VSS = [
   ["M9", 312.912, 207.000],
   ["M9", 325.712, 233.000],
   ["M9", 325.712, 240.000],
+  ["M9", 325.712, 247.000],
   ["M9", 319.312, 233.000],
   ["M9", 319.312, 240.000],
+  ["M9", 319.312, 247.000],
   ["M9", 312.912, 233.000],
   ["M9", 312.912, 240.000],
-  ["M9", 357.712, 40.000],
-  ["M9", 364.112, 40.000],
+  ["M9", 312.912, 247.000],
   ["M9", 364.112, 33.000],
+  ["M9", 364.112, 40.000],
   ["M9", 357.712, 33.000],
+  ["M9", 357.712, 40.000],
   ["M9", 364.112, 47.000],
   ["M9", 357.712, 47.000],
   ["M9", 364.112, 73.000],
@@ -768,14 +788,16 @@ sources.VSS = [
   ["M9", 357.712, 207.000],
   ["M9", 364.112, 233.000],
   ["M9", 364.112, 240.000],
+  ["M9", 364.112, 247.000],
   ["M9", 357.712, 233.000],
   ["M9", 357.712, 240.000],
+  ["M9", 357.712, 247.000],
 ]
 sources.VDD_PLL = [
+  ["M9", 360.912, 14.632],
+  ["M9", 360.912, 21.632],
+  ["M9", 360.912, 28.632],
   ["M9", 354.512, 14.632],
   ["M9", 354.512, 21.632],
   ["M9", 354.512, 28.632],
-  ["M9", 348.112, 14.632],
-  ["M9", 348.112, 21.632],
-  ["M9", 348.112, 28.632],
 ]
