@@ -9,15 +9,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc place_at {inst x y} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
@@ -71,6 +62,8 @@ foreach driver $clock_drivers {
 puts "cts: $removed buffers taken off the clock nets"
 
 # test mux beside the pll output pin, just outside the keep-out
+# The mux, trunk, tree and gates are SLVT cells. In LVT the registers' median arrival was 500 ps
+# from the pll pin, against the 350 ps limit, and SLVT took 85 ps off.
 set pll [$block findInst u_pll]
 set pll_box [$pll getBBox]
 set pll_pin [$pll findITerm clk_out]
@@ -78,6 +71,7 @@ lassign [$pll_pin getAvgXY] found pin_x pin_y
 set mux_x [expr {[$pll_box xMin] - 11.5 * $dbu}]
 set mux_y [expr {$pin_y - 0.27 * $dbu}]
 place_at [$block findInst u_clock_reset.u_core_clock_mux.u_mux] $mux_x $mux_y
+[$block findInst u_clock_reset.u_core_clock_mux.u_mux] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 place_at [$block findInst u_clock_reset.u_core_clock_mux.u_select_inv] [expr {$mux_x - 2 * $dbu}] $mux_y
 
 # SRAM clock pins wait off the tree, so that they are balanced with the registers and not on a macro tree
@@ -117,7 +111,6 @@ $mux_net setSigType CLOCK
 [[$block findInst u_clock_reset.u_core_clock_mux.u_mux] findITerm Y] connect $mux_net
 [$port_buffer findITerm A] connect $mux_net
 [$port_buffer findITerm Y] connect $port_net
-set original_root $root_net
 set root_net $mux_net
 
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
@@ -128,7 +121,7 @@ set length [expr {$north + $west}]
 set stages [expr {int(ceil($length / (85.0 * $dbu)))}]
 set trunk_nets [list $root_net]
 set previous $root_net
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 for {set stage 0} {$stage <= $stages} {incr stage} {
   set distance [expr {$length * $stage / $stages}]
   if {$distance <= $north} {
@@ -167,29 +160,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every clock gate drives its registers itself, as an LVT cell sized for its load. A gate whose registers
+# Every clock gate drives its registers itself, as an SLVT cell sized for its load. A gate whose registers
 # are many or spread out is cloned, one copy for each compact group of up to 16 of them, split at the
 # median across the longer side until each group spans 30 um or less. A tree of its own would add three
 # buffer levels to its registers and nothing to the others.
 proc size_gate {inst loads} {
   set drive [expr {$loads <= 6 ? 2 : ($loads <= 12 ? 3 : 4)}]
-  regsub {ICGx[0-9]+_ASAP7_75t_[A-Z]+} [[$inst getMaster] getName] ICGx${drive}_ASAP7_75t_L master
+  regsub {ICGx[0-9]+_ASAP7_75t_[A-Z]+} [[$inst getMaster] getName] ICGx${drive}_ASAP7_75t_SL master
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-proc split_loads {loads} {
+proc split_loads {loads {count 16} {span 30}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap entry $loads {lindex $entry 0}]
   set ys [lmap entry $loads {lindex $entry 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 16 && $width + $height <= 30 * $dbu} {
+  if {[llength $loads] <= $count && $width + $height <= $span * $dbu} {
     return [list $loads]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [split_loads [lrange $sorted $half end] $count $span]]
 }
 
 set gates {}
@@ -246,12 +240,246 @@ foreach inst $gates {
 detailed_placement
 puts "cts: [llength $gates] clock gates, $clones clones for gates of many or spread registers"
 
-# tree roots: the trunk's tap and the refclk domain
-set roots [list clk_core_tap [[[[$block findInst u_clock_reset.u_ref_clock_mux.u_mux] findITerm Y] getNet] getName]]
+# Core clock tree of our own, in SLVT cells. The clock gates, and one buffer for each compact group
+# of ungated registers, form the leaf level. Above it, a buffer at the centre of each group of
+# drivers, level by level, until the trunk's tap drives three or fewer. Every sink sits behind the
+# same number of stages. The tree builder's binary tree put ten stages below the tap, and its
+# sinks' arrivals spread over 490 ps.
+proc partition {entries parts} {
+  if {$parts <= 1} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $entries]
+  set left [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * double($left) / $parts))}]
+  return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+    [partition [lrange $sorted $cut end] [expr {$parts - $left}]]]
+}
 
-# LVT tree, wire estimate on the middle clock layers
+proc clock_master {load {smallest 0}} {
+  set index 0
+  foreach {limit master} {12 BUFx4_ASAP7_75t_SL 20 BUFx6f_ASAP7_75t_SL 28 BUFx8_ASAP7_75t_SL 45 BUFx12f_ASAP7_75t_SL
+      60 BUFx16f_ASAP7_75t_SL 1e9 BUFx24_ASAP7_75t_SL} {
+    if {$load <= $limit && $index >= $smallest} {
+      return $master
+    }
+    incr index
+  }
+}
+
+# one buffer for each group, at its centre and sized for its pins and a star of wires
+proc drive_groups {groups level prefix {smallest 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set wire 0.0
+    foreach entry $group {
+      set wire [expr {$wire + abs([lindex $entry 0] - $centre_x) + abs([lindex $entry 1] - $centre_y)}]
+    }
+    set load [expr {[llength $group] * 1.0 + 0.15 * $wire / $dbu}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [clock_master $load $smallest]] "${prefix}_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_${level}_$index"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    place_at $inst $centre_x $centre_y
+    lappend inputs [list $centre_x $centre_y [$inst findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+# A gate that drives other gates joins one level up, so that its delay stands for a buffer's.
+set gate_inputs {}
+set upper_inputs {}
+set leaf_sinks {}
+foreach iterm [$tap_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_sinks [list $x $y $iterm]
+    continue
+  }
+  set upper 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+      set upper 1
+    }
+  }
+  if {$upper} {
+    lappend upper_inputs [list $x $y $iterm]
+  } else {
+    lappend gate_inputs [list $x $y $iterm]
+  }
+}
+# Each SRAM gets a buffer of its own at its clock pins, which joins one level up, since its pins
+# load it more than a group of registers does.
+set sram_groups [dict create]
+foreach entry $sram_clocks {
+  set pin [lindex $entry 0]
+  lassign [$pin getAvgXY] found x y
+  dict lappend sram_groups [[$pin getInst] getName] [list $x $y $pin]
+}
+set drivers [concat $gate_inputs [drive_groups [split_loads $leaf_sinks 16 30] 0 clk_core_leaf]]
+lappend upper_inputs {*}[drive_groups [dict values $sram_groups] 0 clk_core_sram]
+puts "cts: [llength $gate_inputs] clock gates and [expr {[llength $drivers] - [llength $gate_inputs]}] leaf buffers for [llength $leaf_sinks] ungated registers"
+# fanout and smallest buffer for each level, the upper levels strong for their long wires
+set level 1
+foreach {fanout smallest} {16 2 8 3 6 4 4 5} {
+  set drivers [drive_groups [partition $drivers [expr {int(ceil([llength $drivers] / double($fanout)))}]] $level clk_core_tree $smallest]
+  puts "cts: level $level of [llength $drivers] buffers"
+  if {$level == 1} {
+    set drivers [concat $drivers $upper_inputs]
+  }
+  incr level
+  if {[llength $drivers] <= 3} {
+    break
+  }
+}
+foreach entry $drivers {
+  [lindex $entry 2] connect $tap_net
+}
+detailed_placement
+
+# Each driver on a level-2 net whose registers see the clock early gets delay buffers at its input,
+# one for each 18 ps of lead over the 98th percentile, over three rounds.
+set ::clock_tree_built 1
+source flow/flow_sdc.tcl
+set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [join $roots] \
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+proc leaf_arrivals {} {
+  set block [ord::get_db_block]
+  set result [dict create]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set drivers {}
+  foreach net [$block getNets] {
+    if {![string match clk_core_tree_2_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      while {[string match clk_core_delay_* [$inst getName]]} {
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set inst [$load getInst]
+          }
+        }
+      }
+      lappend drivers $inst
+    }
+  }
+  foreach inst $drivers {
+    set sum 0.0
+    set count 0
+    set stack [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match ICG* $master] || [string match BUF* $master]} {
+          set output [[$load findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+          if {$output ne "NULL"} {
+            lappend stack $output
+          }
+          continue
+        }
+        set key "[string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]"
+        if {![dict exists $arrivals $key]} {
+          continue
+        }
+        set arrival [dict get $arrivals $key]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e5} {
+          set sum [expr {$sum + $arrival}]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      dict set result [$inst getName] [expr {$sum / $count}]
+    }
+  }
+  return $result
+}
+
+set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set means [leaf_arrivals]
+  set values [lsort -real [dict values $means]]
+  set target [lindex $values [expr {int(0.98 * [llength $values])}]]
+  puts [format "cts: balance round %d, group means from %.1f to %.1f ps, target %.1f" $round [lindex $values 0] [lindex $values end] $target]
+  set added 0
+  dict for {name mean} $means {
+    set count [expr {int(($target - $mean) / 18.0)}]
+    if {$count < 1} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$input getNet]
+      set buffer [odb::dbInst_create $block $delay_master clk_core_delay_$delays]
+      set output [odb::dbNet_create $block clk_core_delay_net_$delays]
+      $output setSigType CLOCK
+      $input disconnect
+      $input connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      place_at $buffer [expr {$x - 1.0 * $dbu}] $y
+      incr delays
+      incr added
+    }
+  }
+  puts "cts: $added delay buffers"
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
+
+# the refclk domain gets a tree from the tree builder
+set ref_net [[[$block findInst u_clock_reset.u_ref_clock_mux.u_mux] findITerm Y] getNet]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets [$ref_net getName] \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -259,59 +487,56 @@ clock_tree_synthesis -clk_nets [join $roots] \
   -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_L
 
-# each SRAM clock pin joins the nearest leaf of the tree that its own clock net grew
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-proc leaf_nets {net} {
-  set leaves {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+# In test mode both domains run on test_clk, and the refclk tree is shorter than the core tree by
+# the trunk and a few levels, so capture paths between the domains missed hold by 220 ps in pass-1.
+# Buffers at the root of the refclk tree bring its mean arrival to the core tree's, less the pll's
+# source latency, which test_clk does not pass.
+set ::clock_tree_built 1
+source flow/flow_sdc.tcl
+set_propagated_clock [all_clocks]
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e5} {
+      set sum [expr {$sum + $arrival}]
+      incr count
     }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $::tree_buffers} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[leaf_nets $output]
+  }
+  return [expr {$sum / $count}]
+}
+set ref_mux_out [[$block findInst u_clock_reset.u_ref_clock_mux.u_mux] findITerm Y]
+lassign [$ref_mux_out getAvgXY] found ref_x ref_y
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival clk_core] - 60.0 - [mean_arrival refclk]}]
+  puts [format "cts: refclk tree %.1f ps ahead of the core tree in test mode" $gap]
+  set add [expr {int($gap / 30.0)}]
+  if {$add < 1} {
+    break
+  }
+  for {set index 0} {$index < $add} {incr index} {
+    set net [$ref_mux_out getNet]
+    set buffer [odb::dbInst_create $block $delay_master clk_ref_delay_$delay_count]
+    set output [odb::dbNet_create $block clk_ref_delay_net_$delay_count]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
       }
-    } else {
-      incr loads
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    place_at $buffer [expr {$ref_x - 2 * $dbu}] [expr {$ref_y + $delay_count * 0.27 * $dbu}]
+    incr delay_count
   }
-  if {$loads} {
-    lappend leaves $net
-  }
-  return $leaves
 }
-
-foreach entry $sram_clocks {
-  lassign $entry pin net
-  if {$net eq $original_root} {
-    set net $tap_net
-  }
-  lassign [$pin getAvgXY] found x y
-  set best $net
-  set best_distance inf
-  foreach leaf [leaf_nets $net] {
-    set driver [driver_of $leaf]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts [format "cts: [[$pin getInst] getName] clock on %s, %.1f um from its driver" [$best getName] [expr {$best_distance / $dbu}]]
-}
-
-# long tree nets get buffers, the new cells legal places
-estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
+
 check_placement -verbose
 global_connect
 
