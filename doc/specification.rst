@@ -1051,27 +1051,69 @@ every register and every SRAM clock pin. The SRAM clock pins are balanced
 with the registers, not placed on an early tree of their own, because an
 early macro tree costs hold buffers on all SRAM inputs. The requirements
 limit the insertion delay to 350 ps from the PLL pin and the skew to 80 ps
-over all register and SRAM clock pins, at the slow corner. The trunk
-and tree use LVT buffers. A hand estimate gives about 320 ps of insertion with
-LVT buffers against about 390 ps with RVT, so the RVT tree would miss the
-target.
+over all register and SRAM clock pins, at the slow corner. The hand
+estimate of the plan, about 320 ps with LVT buffers, left out the wire delay
+of the trunk, and the built tree shows that the limit cannot be met in this
+floorplan.
 
-The tree is built in three parts. The test mux sits 11.5 um west of the
-PLL, outside its keep-out, with a BUFx24 beside it and three more at most
-85 um apart along a path north and then west to the core centre. The trunk
-nets carry a non-default rule of double width and double spacing. Their
-layers are left to the global router within the clock range of M4 to M7, so
-the plan's M6 and M7 are not enforced. Every clock gate drives its registers
-itself. A gate with more than 16 registers, or with registers spread over
-more than 30 um, is cloned by location, one LVT clone for each compact group,
-so that no register lies more than one gate below the tree. TritonCTS grows
-the tree from the trunk's end over the gates and the ungated registers, and
-each SRAM clock pin then joins the nearest leaf of that tree.
+The tree is built by script in five parts, all in SLVT cells.
 
-In run pass-1 this tree gave 289 to 781 ps of insertion from the PLL pin at
-the slow corner with placement parasitics, against the 350 ps and 80 ps
-targets. The trunk accounts for 246 ps of it with the mux, and the tree
-below the centre is eight buffer levels deep.
+#. The test mux sits 11.5 um west of the PLL, outside its keep-out, with a
+   BUFx24 beside it and three more at most 85 um apart along a path north and
+   then west to the core centre. The trunk nets carry a non-default rule of
+   double width and double spacing. Their layers are left to the global
+   router within the clock range of M4 to M7, so the plan's M6 and M7 are not
+   enforced.
+#. Every clock gate drives its registers itself. A gate with more than 16
+   registers, or with registers spread over more than 30 um, is cloned by
+   location, one clone for each compact group, and sized for its load.
+   Ungated registers get one buffer for each such group, and each SRAM a
+   buffer at its clock pins.
+#. Above the gates and these buffers, each level places one buffer at the
+   centre of each group of drivers, in groups of 16, 8, 6 and 4 from the
+   bottom, split by location into equal counts. The trunk's end drives the
+   three buffers at the top. Every register is four buffer levels and one
+   gate below the trunk. The SRAM buffers and the 23 gates that drive other
+   gates join one level up, so that their own delay stands for a level.
+#. Every driver on the second level whose registers see the clock early by
+   more than 18 ps against the 98th percentile gets one delay buffer for each
+   18 ps at its input, over three rounds of timing.
+#. The ``refclk`` tree is grown by TritonCTS. In test mode both domains run
+   on ``test_clk``, and the ``refclk`` tree is about 240 ps shorter than the
+   core tree, so capture paths between the domains would miss hold.
+   Buffers at its root bring its mean arrival within 30 ps of the core
+   tree's, less the PLL's source latency, which ``test_clk`` does not pass.
+
+SLVT is used because the LVT form of the same tree reached the registers at
+500 ps from the PLL pin (median), and SLVT took 85 ps off. The clock cells
+add about 7,400 SLVT cells to the 121,000, and the runs report the share
+against the 25% limit.
+
+The distance sets a floor under the insertion delay. The far corner of the
+core lies about 580 um from the PLL along the trunk and tree, and a repeated
+clock wire at the slow corner takes about 0.7 ps/um, so the trunk and tree
+alone need about 400 ps before the gate. The 350 ps limit cannot be met
+with the PLL in the south-east corner and the tree centred on the core.
+
+.. list-table:: Register and SRAM clock arrival at the slow corner, after the tree, placement parasitics
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tree
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - TritonCTS below the trunk (run pass-2)
+     - 278
+     - 792
+     - 514
+   * - Own tree, SLVT, balanced (run clock-2)
+     - 406
+     - 462
+     - 56
+
+Arrivals are counted from the PLL pin, after its 60 ps source latency.
+The routed figures are in the README.
 
 In the first floorplan the trunk runs about 266 um from the PLL to the
 centre of the core. The north
