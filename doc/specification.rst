@@ -1133,7 +1133,10 @@ horizontally. ``VSS`` is one net for the core and the PLL.
 
 ``VDD`` and ``VSS`` are fed by bumps modelled as feed points on M9. The
 straps of each net are 1.0 um wide at a pitch of 6.4 um, the two nets
-alternating every 3.2 um, and the M8 ties are 0.08 um wide at 10.8 um. Bumps
+alternating every 3.2 um. The M8 ties are 0.08 um wide and run midway
+between two rails, clear of the stacks of both nets, one tie of each net
+every four rows (1.08 um). A wider tie, or one over a rail, would cut the
+rails under it off their straps. Bumps
 of each net lie on a square grid, ``VSS`` offset from ``VDD`` by half a pitch
 in both directions, and each 16 um pad feeds the net's straps that run under
 it at three points.
@@ -1145,8 +1148,7 @@ SRAM and 4 mW for the 2048x39 added to the simulated power. The SRAMs draw
 exists, so about 82 mW flow over the first floorplan's 0.068 mm2 core,
 1.2 W/mm2, or 1.9 uA/um2 at 0.63 V. M9 and M8 have about 0.4 ohm a square in the
 extraction rules, so the straps conduct along their length at 0.4 ohm/um
-each. Across them, the M8 ties and the M1 and M2 rails together give about
-18 ohm a square. One bump cell of the grid was solved as a resistor mesh
+each. Across them, the M8 ties give about 5.4 ohm a square for each net. One bump cell of the grid was solved as a resistor mesh
 with these values, nodes 0.8 um apart, and a uniform load:
 
 .. list-table::
@@ -1170,6 +1172,12 @@ Drop grows faster than the square of the pitch because the straps alone
 carry current along the columns. The bumps of ``VDD`` and ``VSS`` are placed
 at 40 um, which keeps the limit up to 3.5 times the estimated power density.
 Sign-off's static drop analysis replaces this estimate.
+
+The estimate assumed a uniform load, and the first grid, with one tie of
+each net every 40 rows (about 54 ohm a square across the straps), met it on
+paper. Sign-off found 20.5% of drop on ``VDD`` in run signoff-1, at SRAMs
+whose 3.2 mA enter the grid on straps that no bump feeds and flow across to
+the fed straps through the ties. The ties were then made ten times as dense.
 
 ``VDD_PLL`` has its own M9 straps over the PLL, alternating with ``VSS`` at
 the core's strap pitch, and one bump at the middle of the 30 um by 40 um
