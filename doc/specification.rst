@@ -1148,7 +1148,9 @@ SRAM and 4 mW for the 2048x39 added to the simulated power. The SRAMs draw
 exists, so about 82 mW flow over the first floorplan's 0.068 mm2 core,
 1.2 W/mm2, or 1.9 uA/um2 at 0.63 V. M9 and M8 have about 0.4 ohm a square in the
 extraction rules, so the straps conduct along their length at 0.4 ohm/um
-each. Across them, the M8 ties give about 5.4 ohm a square for each net. One bump cell of the grid was solved as a resistor mesh
+each. Across them, the M8 ties give about 5.4 ohm a square for each net. The
+table below was solved for the first grid, whose ties and rails were taken
+together as 18 ohm a square across. One bump cell of the grid was solved as a resistor mesh
 with these values, nodes 0.8 um apart, and a uniform load:
 
 .. list-table::
@@ -1174,7 +1176,7 @@ at 40 um, which keeps the limit up to 3.5 times the estimated power density.
 Sign-off's static drop analysis replaces this estimate.
 
 The estimate assumed a uniform load, and the first grid, with one tie of
-each net every 40 rows (about 54 ohm a square across the straps), met it on
+each net every 40 rows (54 ohm a square from the ties alone), met it on
 paper. Sign-off found 20.5% of drop on ``VDD`` in run signoff-1, at SRAMs
 whose 3.2 mA enter the grid on straps that no bump feeds and flow across to
 the fed straps through the ties. The ties were then made ten times as dense.
