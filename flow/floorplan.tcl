@@ -210,11 +210,16 @@ proc bus {name} {
   return [lsort -dictionary $bits]
 }
 
+# The row starts on a track of its layer, and the pitch is three tracks, so that every pin is
+# crossed by a track. The router cannot reach a pin between two tracks.
 proc place_row {pins edge start pitch} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set position $start
+  set layer [[ord::get_db_tech] findLayer [expr {$edge in {north south} ? "M5" : "M4"}]]
+  set grid [$block findTrackGrid $layer]
+  lassign [expr {$edge in {north south} ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  set position [expr {($origin + round(($start * $dbu - $origin) / $step) * $step) / double($dbu)}]
   # pin centres 0.15 um inside the edge, so each 0.3 um pin lies wholly inside the die for the router
   foreach pin $pins {
     switch $edge {

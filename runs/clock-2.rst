@@ -52,7 +52,7 @@ at 0, clock wires estimated on M5, counted from the PLL pin.
      - 56
      - within-group spread of gates and loads
 
-The last form is the committed ``flow/cts.tcl`` (6498fc5). It adds 495 delay
+The last form is the committed ``flow/cts.tcl`` (6494fe5). It adds 495 delay
 buffers over three rounds (421, 70 and 4) and 11 at the root of the
 ``refclk`` tree, which brought the test-mode gap between the two trees from
 240.9 ps to 4.9 ps. The tree has 206 leaf buffers for 1,505 ungated
