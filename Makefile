@@ -191,9 +191,10 @@ scan_sim_bad: $(OUT)/final.odb scripts/scan_shift_sim.py tests/cases/scan_shift_
 	echo "scan shift simulation failed the broken chain as expected"
 
 # the whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks
+# The run records its figures in runs/signoff.csv, which is committed with the run's record.
 signoff: gds
 	status=0; \
-	signoff run signoff/yangtze_psr.toml || status=1; \
+	signoff run signoff/yangtze_psr.toml --record || status=1; \
 	$(MAKE) -k views scan_sim reset_x targets || status=1; \
 	exit $$status
 
