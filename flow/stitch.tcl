@@ -145,11 +145,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "stitch: [llength $ref_placed] refclk flops close chain [expr {$chains - 1}]"
 
+# Each scan port gets a buffer beside its pin, so that the long wire to the far end of its chain is
+# an inner net that repair buffers. With the scan_out buffer beside the last flop, pass-2 left a
+# 300 um port net with 2 ns of slew and missed setup on scan_out by 130 ps.
+proc pin_location {port} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  return [list $x $y]
+}
+
 # stitching: scan_in to the first flop, QN to the next SI, the last QN through a buffer to scan_out
 set report [open $out/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
-  set previous [$block findNet "scan_in\[$chain\]"]
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$in_port getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set in_buffer [new_cell BUFx2_ASAP7_75t_R scan_in_buffer_$chain {*}[pin_location $in_port]]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $previous
   foreach inst $order {
     set input [scan_input_of $inst]
     if {[$input getNet] ne "NULL"} {
@@ -168,8 +188,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  lassign [[lindex $order end] getLocation] x y
-  set buffer [new_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain $x $y]
+  set buffer [new_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain {*}[pin_location [$block findBTerm "scan_out\[$chain\]"]]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   puts "stitch: chain $chain has [llength $order] flops, last [[lindex $order end] getName]"
