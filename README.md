@@ -70,7 +70,7 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. It takes about 40 minutes, over the 20 it aims at, most of it in coverage, the mutants and global placement |
+| `make ci` | the test command (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. The last landing's CI run took 1,095 s, most of it in coverage, the mutants and global placement |
 | `make signoff` | the flow from a clean checkout to GDS, the whole `signoff run`, the hand-off views and the project's own checks: `scan_sim`, `reset_x` and `targets` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt`, `drt`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/` |
 | `make views` | the hand-off views from the routed database: GDS, LEF abstract, one Liberty model a corner (one session each), netlist, SPEF and SDC |
