@@ -71,8 +71,50 @@ four levels, delay buffers and gates take the rest::
 along the trunk and the tree. This is the third form of the tree to miss the
 limit, and the miss stays listed with this figure.
 
-Timing repair after this tree was started once: it began at a setup WNS of
--98.1 ps (scan_out[6], as with TritonCTS at -129.5 ps) and was stopped
-before it ended, to leave memory to the detailed route of pass-2 running
-beside it. Hold after this tree has not been measured yet, and nothing of
-it is routed.
+Timing repair after the tree
+============================
+
+``flow/post_cts.tcl`` of the same commit then ran on this tree (3 threads),
+beside the detailed route of pass-2. Against the TritonCTS tree of pass-2 at
+the same stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After post_cts, slow corner setup, fast corner hold
+     - TritonCTS (pass-2)
+     - Own tree (clock-2)
+   * - Setup WNS, TNS
+     - -129.5 ps, -1.19 ns
+     - -98.1 ps, -0.12 ns
+   * - Setup endpoints failing
+     - 1 after repair (scan_out[6])
+     - 2 after repair (scan_out ports)
+   * - Hold WNS before repair
+     - -370.0 ps
+     - -202.6 ps
+   * - Hold after repair
+     - -232.3 ps, TNS -18.0 ns
+     - -0.6 ps, TNS -5.2 ps
+   * - Hold buffers
+     - 14,343
+     - 10,688
+   * - Utilisation
+     - 52.2%
+     - 51.5%
+   * - SLVT share of cells
+     - 8.0%
+     - 14.7%
+
+Hold repair ends with nothing left to repair at the fast corner, since the two
+test-mode trees now arrive together. The only setup misses are the scan_out
+ports, whose buffers drove the 300 um port nets from the far end of their
+chains::
+
+    final |  1 |  620 |  48 |  0 |  110 |  +0.0% |  -98.120 |  -38594.5 |  -119.7 |  2 | scan_out[6]
+    final |  0 | 10688 |  0 |  +1.7% |   0.000 |   0.000 | u_completion.g_slot[17].state[37]$_DFF_P_/SI
+
+The stitching now places those buffers at the pins (1e06ba4). Nothing of this
+tree has been routed yet, and the routed skew, insertion and hold are not
+known.
