@@ -95,6 +95,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0
      - 0 (router)
      - 21,902
+   * - `pass-3`_ post_cts
+     - b4006fb, flow 7f8c332
+     - own clock tree and repair
+     - +9.6
+     - 0
+     - -2.5 ps
+     - not run
+     - not run
+     - 21,447
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -102,3 +111,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _place-c: place-c.rst
 .. _place-d: place-d.rst
 .. _pass-1: pass-1.rst
+.. _pass-3: pass-3.rst
