@@ -104,6 +104,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - not run
      - not run
      - 21,447
+   * - `pass-3`_ grt
+     - b4006fb, flow 7f8c332
+     - global route, no repair after it
+     - -352.5
+     - -19.5
+     - -56.4 ps
+     - 0
+     - not run
+     - 21,447
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst

@@ -124,6 +124,16 @@ from = ["u_pll"]
 to = ["u_clock_reset.u_lock_sync.*"]
 reason = "lock status into the refclk domain"
 
+# The stitching closes chain 7 with the refclk flops in placement order, so its last flop, and the
+# crossing into scan_out[7], move from one placement to the next. The entry names every refclk
+# register, and comes before the entries that would take the crossing as one of theirs.
+[[crossing]]
+scheme = "other"
+from = ["cross_*", "reg_rdata*", "reg_ack*", "pll_config*", "lock_ref*", "u_reg_port.*", "u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.u_lock_sync.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the east scan chain ends on a refclk register, and scan_out is read only in shift, where every flop runs on test_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["cross_req*"]
@@ -143,13 +153,6 @@ reason = "acknowledge and core status into the refclk domain"
 scheme = "qualified"
 from = ["cross_rdata*"]
 reason = "read data held while cross_ack is high and loaded once the synchronised acknowledge arrives"
-
-[[crossing]]
-scheme = "other"
-from = ["cross_queue*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the east scan chain ends on a refclk register, and scan_out is read only in shift, where every flop runs on test_clk"
 
 [[coverage.exclude]]
 module = "psr_context_store"
