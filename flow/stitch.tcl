@@ -108,9 +108,8 @@ proc snake {entries band} {
 
 # Eight vertical strips of equal count, west to east, one chain each. Inside a strip the chain snakes
 # through bands 4 um tall, south to north.
-# In shift the refclk flops see test_clk through the short refclk tree and the others through the
-# long core tree. The refclk flops therefore close the east chain, so the only crossing goes from
-# the late tree to the early one and holds without buffers.
+# The refclk flops close the east chain, so that the chains cross between the two test_clk trees
+# once. The clock tree balances the two trees in test mode.
 set band [expr {4 * $dbu}]
 set placed {}
 set ref_placed {}
@@ -135,6 +134,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr start $length
   if {$chain == $chains - 1} {
     lappend order {*}[snake $ref_placed $band]
+  }
+
+  # The east chain ends on cross_blocked, so that the one crossing into a scan output is the same
+  # register in every placement and the sign-off configuration can name it.
+  if {$chain == $chains - 1} {
+    set index [lsearch -glob [lmap inst $order {$inst getName}] {cross_blocked*}]
+    if {$index >= 0} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
   }
 
   # no synchroniser stage drives a scan output

@@ -124,12 +124,11 @@ from = ["u_pll"]
 to = ["u_clock_reset.u_lock_sync.*"]
 reason = "lock status into the refclk domain"
 
-# The stitching closes chain 7 with the refclk flops in placement order, so its last flop, and the
-# crossing into scan_out[7], move from one placement to the next. The entry names every refclk
-# register, and comes before the entries that would take the crossing as one of theirs.
+# The stitching ends chain 7 on cross_blocked, a refclk register. The entry comes before the
+# qualified entry that would take this crossing as one of its own.
 [[crossing]]
 scheme = "other"
-from = ["cross_*", "reg_rdata*", "reg_ack*", "pll_config*", "lock_ref*", "u_reg_port.*", "u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.u_lock_sync.*"]
+from = ["cross_blocked*"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "the east scan chain ends on a refclk register, and scan_out is read only in shift, where every flop runs on test_clk"
