@@ -95,6 +95,42 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0
      - 0 (router)
      - 21,902
+   * - `pass-2`_ post_cts
+     - b4006fb, flow 86dba76
+     - clock tree and repair (TritonCTS)
+     - -129.5
+     - -1.19
+     - -232.3 ps
+     - not run
+     - not run
+     - 22,053
+   * - `pass-2`_ grt
+     - b4006fb, flow 86dba76
+     - global route, no repair after it
+     - -356.1
+     - -27.9
+     - -273.9 ps
+     - 0
+     - not run
+     - 22,053
+   * - `pass-2`_ final
+     - b4006fb, flow 86dba76
+     - routed, filled, GDS, sign-off run (``make signoff``)
+     - +68.4 (sign-off -370.9)
+     - 0
+     - -84.8 ps (sign-off -260.7 ps)
+     - 0
+     - 0 (router), 10 (deck)
+     - 22,053
+   * - `clock-2`_
+     - b4006fb, flow 6494fe5
+     - clock tree, five forms
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - n/a
    * - `pass-3`_ post_cts
      - b4006fb, flow 7f8c332
      - own clock tree and repair
@@ -120,4 +156,6 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _place-c: place-c.rst
 .. _place-d: place-d.rst
 .. _pass-1: pass-1.rst
+.. _pass-2: pass-2.rst
+.. _clock-2: clock-2.rst
 .. _pass-3: pass-3.rst

@@ -9,7 +9,7 @@ their stream in one grant, and a two-level deficit round-robin arbiter shares
 the block between queues. It is built flat in ASAP7 with 20 SRAM macros and a
 black-box PLL (`pll_800m`) in the south-east corner.
 
-![routed design, run pass-1: context banks west, staging in the centre, tag table and stream counts east, PLL in the south-east corner](runs/pass_1.png)
+![routed design, run pass-2: context banks west, staging in the centre, tag table and stream counts east, PLL in the south-east corner](runs/pass_2.png)
 
 The specification is in `doc/` (*yangtze-psr specification*, *yangtze-psr
 interface*, integration notes and the design review table).
@@ -19,39 +19,50 @@ interface*, integration notes and the design review table).
 The design is **not signed off**. The RTL is frozen at commit b4006fb: from
 there on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. Coverage of the frozen RTL is 99.7% of lines and
-99.5% of branches, and CI runs the coverage check. The first full pass
-(run pass-1) took the design through scan stitching, the clock tree, timing
-repair and routing to GDS; its clock tree misses the insertion and skew
-targets, and hold at the fast corner is open. The pass ran stage by stage,
-with three one-off edits of its databases that the scripts now make
-themselves (runs/pass-1.rst); `make signoff` from a clean checkout has not
-yet been run. A whole `signoff run` on that pass (run signoff-1) passes
-equivalence, the RTL-to-netlist check, gate-level simulation on both
-netlists, LVS, the grid, power and the function checks, and fails
-slack, electrical, DRC, clocks and IR drop (verdict SIGNOFF FAIL; routing passes), with structure, crossings and sdc since
-answered in the configuration. The misses are listed in `signoff/pending`.
-The scan shift simulation passes on all eight chains of the final netlist.
+99.5% of branches, and CI runs the coverage check.
+
+`make signoff` has run once from a clean checkout, in the outline derived
+from the first pass (run pass-2, commit 86dba76). It rebuilt the design from
+synthesis to GDS, ran `signoff run` whole in every mode and corner, wrote the
+hand-off views, and ran the scan shift simulation (all eight chains pass),
+the four-state reset simulation (passes) and the target check (utilisation,
+outline, pin sides and SLVT pass; clock insertion and skew fail). The
+sign-off verdict was SIGNOFF FAIL: 21 checks pass, crossings failed on the
+end of scan chain 7, and ir, drc, slack, clocks, electrical and record are
+open. Every miss is listed with its figure in `signoff/pending`.
+
+That pass still used the TritonCTS tree of the first pass. The scripts now
+build the core clock tree themselves (run clock-2): at the tree stage its
+register and SRAM arrivals spread over 55.6 ps, and after timing repair at
+that stage setup is +9.6 ps and hold -2.5 ps (run pass-3, not yet routed),
+where the TritonCTS tree left -129.5 ps and -232.3 ps. The insertion limit
+of 350 ps is missed by every form of the tree tried, for the reason given in
+the specification's clock tree section. The remaining setup miss is the
+completion unit's 256-way turn-slot read, which needs a pipeline stage in
+the RTL.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | setup WNS -366.5 ps at SS in func, 599 endpoints (sign-off run); +58.7 ps in the flow's own report | signoff-1 on pass-1, 0ab6dfe | open |
-| Hold at FF | WNS -88.4 ps, TNS -36.7 ns, routed with extracted parasitics | pass-1 final, 0044314 | open |
-| Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC | `constraints/` | set |
-| North ready to clock-gate enable, about 245 ps | slack +164.5 ps, routed | pass-1 final, 0044314 | met |
-| Outline 3:2, wide edges north and south | die 368.6 x 245.7 um (1.50) | pass-1, d682ab3 | met; the derived outline is in the specification |
-| Utilisation 52% (routed database) | 53.66% in the pass-1 outline; the outline derived from it gives 52.0% | pass-1 final, 0044314 (`make targets`) | open until a pass in the derived outline |
-| Signal routing M1 to M7, power on M8 and M9 | routed on M2 to M7 with no DRC violation and no antenna violation left by the router; grid on M8 and M9 only | pass-1 drt, 0044314 | met by the router; the sign-off run decides |
-| SLVT at most 25% of cells | 8.1% | pass-1 post_cts, d682ab3 | met |
-| Static IR drop within 2% (core and PLL rails) | 20.5% on VDD, 14.5% on VSS | signoff-1 on pass-1, 0ab6dfe | open |
-| Clock insertion at most 350 ps, skew 80 ps | 659.5 ps at the latest pin, 316.3 ps of skew (extracted parasitics, `make targets`) | pass-1 final, 0044314 | open |
-| Scan: eight chains within one flop | 3,648 and 3,647 flops, 29,182 in all; `make scan_sim` passes on the final netlist | pass-1, 0ab6dfe | met |
-| No control output unknown after reset | `make reset_x` passes | 8b6d422 on RTL b4006fb | met |
-| 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s | `signoff --only lock,design,bench,coverage,mutants`, 05c960f | met in simulation |
-| Coverage 90% of lines and branches | 99.7% of lines, 99.5% of branches | same run, 05c960f | met |
-| Mutants (85% over all modules, 70% in control logic) | 93.3% over all modules, 85% in control logic | same run, 05c960f | met |
-| Completion to grant within 6 cycles | latency run passes | same run, 05c960f | met in simulation |
-| Pool stress run, every stream progressing | passes | same run, 05c960f | met in simulation |
-| Size about 48,000 cells (locked 96,000) | 90,066 after synthesis, 120,311 after the tree | pass-1, d682ab3 | over the estimate; the synthesised count is inside the locked size |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | setup WNS -370.9 ps at SS in func, 1,115 endpoints, on the turn-slot read (sign-off); +68.4 ps in the flow's own report | pass-2, 86dba76 | open |
+| Hold at SS and FF | -193.1 ps in func and -260.7 ps in shift and capture (sign-off, TritonCTS tree); -2.5 ps after the own tree's repair, placement parasitics | pass-2, 86dba76; pass-3 post_cts, 7f8c332 | open |
+| Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
+| North ready to clock-gate enable, about 245 ps | slack +68.4 ps, routed, in the flow's own report | pass-2, 86dba76 | met |
+| Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), `make targets` | pass-2, 86dba76 | met |
+| Utilisation 52% (routed database) | 52.19%, `make targets` | pass-2, 86dba76 | met |
+| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes; router left no DRC or antenna violation | pass-2, 86dba76 | met |
+| DRC | V8.AUX.1 at 10 places where the M8 ties meet a strap over the staging SRAMs; pass-1's M4.W.3 and V6 spacing markers are gone | pass-2, 86dba76 | open |
+| SLVT at most 25% of cells | 8.04% (TritonCTS tree, `make targets`); 14.7% with the own tree | pass-2, 86dba76; pass-3, 7f8c332 | met |
+| Static IR drop within 2% (core and PLL rails) | VDD 17.4%, VSS 8.2%, VDD_PLL 0.44% (sign-off) | pass-2, 86dba76 | open |
+| Clock insertion at most 350 ps | 781.3 ps (TritonCTS tree, routed, `make targets`); 461.5 ps for the own tree at the tree stage | pass-2, 86dba76; clock-2, 6494fe5 | open |
+| Clock skew at most 80 ps | 358.5 ps (TritonCTS tree, routed); 55.6 ps for the own tree at the tree stage | pass-2, 86dba76; clock-2, 6494fe5 | open until the own tree is routed |
+| Scan: eight chains within one flop | 3,648 and 3,647 flops, 29,182 in all; `make scan_sim` passes on the final netlist | pass-2, 86dba76 | met |
+| No control output unknown after reset | `make reset_x` passes | pass-2, 86dba76 | met |
+| 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench) | pass-2, 86dba76 | met in simulation |
+| Coverage 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off coverage, pass-2 | met |
+| Mutants (85% over all modules, 70% in control logic) | pass (sign-off mutants check) | pass-2, 86dba76 | met |
+| Completion to grant within 6 cycles | latency run passes | sign-off bench, pass-2 | met in simulation |
+| Pool stress run, every stream progressing | passes | sign-off bench, pass-2 | met in simulation |
+| Size about 48,000 cells (locked 96,000) | 90,066 after synthesis, 120,908 after the tree | pass-2, 86dba76 | over the estimate; the synthesised count is inside the locked size |
 | Bench at `NUM_TAGS` = 1,536 (`make bench_1536`) | 8 of 11 runs pass; pool_stress, workload and batches fail with stimulus sized for 1,024 tags | bench_1536, RTL b4006fb, bench 05c960f | open, listed miss |
 
 Every slack is an estimate: the fakeram macros have typical views only. The
