@@ -163,3 +163,22 @@ M9 strap crosses them, and the worst nodes lie on those stripes.
 Not run or unchecked: the crossing entry of the new stitching (needs a routed
 pass), the DRC deck on the 760 windows it did not draw, and the record, since
 ``make signoff`` only wrote a row from ac7bbf2 on.
+
+Own checks
+==========
+
+The same ``make signoff`` wrote the hand-off views (GDS, LEF abstract, one
+Liberty model for each corner in a session of its own, netlist, SPEF and the
+three modes' SDC) and ran the project's checks on the routed database::
+
+    SCAN SHIFT PASS        (8 chains, 3,647 or 3,648 flops, 29,182 in all)
+    RESET X PASS
+    PASS utilisation: 52.19% (47705 of 91403 um2 core), 51% to 53%
+    PASS aspect_ratio: 1.500 (374.220 um wide, 249.480 um tall)
+    PASS pin_sides: 0 of 1418 signal pins off their side
+    PASS slvt_share: 8.04% (9718 of 120908 standard cells but taps, fill and decap), at most 25%
+    FAIL clock_insertion: 781.3 ps from u_pll/clk_out (841.3 ps with the source latency), at most 350 ps
+    FAIL clock_skew: 358.5 ps over 29018 register and sram clock pins, at most 80 ps
+
+``make signoff`` therefore ended with an error, as it must while a target
+is missed.
