@@ -26,6 +26,9 @@ hierarchy -check -top yangtze_psr
 # per-unit reset flops, which have equal inputs, so the asynchronous flops are kept.
 yosys proc
 setattr -set keep 1 {t:$aldff} {t:$adff}
+# The copies of init_busy are equal flops on purpose, one beside each group of SRAMs
+# (psr_clock_reset), so they are kept too.
+setattr -set keep 1 {w:init_busy_copy %ci1:+[Q]}
 
 # generic synthesis
 synth -top yangtze_psr -flatten -run :fine

@@ -1,5 +1,6 @@
 module psr_clock_reset #(
-  parameter int UNIT_RESETS = 10
+  parameter int UNIT_RESETS = 10,
+  parameter int INIT_COPIES = 25
 ) (
   input  logic        refclk,
   input  logic        test_clk,
@@ -19,6 +20,7 @@ module psr_clock_reset #(
   output logic        lock_ref,
   output logic [2:0]  epoch,
   output logic        init_busy,
+  output logic [INIT_COPIES-1:0] init_busy_copy,
   output logic [10:0] init_addr
 );
 
@@ -136,6 +138,15 @@ module psr_clock_reset #(
       init_addr <= init_addr + 11'd1;
       if (init_addr == 11'd2047)
         init_busy <= 1'b0;
+    end
+  end
+
+  // init_busy copies
+  // One flop selecting the ports of every SRAM missed setup across the die, so each group of
+  // SRAMs gets an equal copy on the free-running clock, which synthesis is told to keep.
+  for (genvar copy = 0; copy < INIT_COPIES; copy++) begin : g_init_busy_copy
+    always_ff @(posedge clk_core) begin
+      init_busy_copy[copy] <= ~rst_n_init | (init_busy_copy[copy] & ~init_end);
     end
   end
 

@@ -2,6 +2,7 @@ module psr_context_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        init_busy,
+  input  logic [7:0]  init_busy_bank,
   input  logic [10:0] init_addr,
   input  logic        scan_en,
 
@@ -343,10 +344,11 @@ module psr_context_store (
 
     assign bank_write = d_valid && d_write && d_queue[2:0] == 3'(k);
     assign bank_read  = a_read && a_op.queue[2:0] == 3'(k);
-    assign bank_ce    = init_busy || bank_write || bank_read;
-    assign bank_we    = init_busy || bank_write;
-    assign bank_addr  = init_busy ? init_addr[7:0] : (bank_write ? d_queue[10:3] : a_op.queue[10:3]);
-    assign bank_wdata = init_busy ? '0 : d_word;
+    // each bank's port takes a copy of init_busy of its own (psr_clock_reset)
+    assign bank_ce    = init_busy_bank[k] || bank_write || bank_read;
+    assign bank_we    = init_busy_bank[k] || bank_write;
+    assign bank_addr  = init_busy_bank[k] ? init_addr[7:0] : (bank_write ? d_queue[10:3] : a_op.queue[10:3]);
+    assign bank_wdata = init_busy_bank[k] ? '0 : d_word;
 
     psr_sram_256x128 u_sram (
       .clk   (clk),

@@ -2,6 +2,7 @@ module psr_staging (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         init_busy,
+  input  logic [3:0]   init_busy_bank,
   input  logic [10:0]  init_addr,
   input  logic         scan_en,
 
@@ -185,7 +186,10 @@ module psr_staging (
   logic [511:0] bank_rdata [2];
 
   assign bank_write_pos = skid_valid ? skid_pos : write_pos[6:0];
-  assign bank_wdata = (skid_valid ? skid_data : rsp_data_q) & {512{!init_busy}};
+  // The macros' ports take copies of init_busy of their own (psr_clock_reset): copies 0 and 1
+  // clear the two data halves, copies 2 and 3 select the ports of the two banks.
+  assign bank_wdata = (skid_valid ? skid_data : rsp_data_q) &
+                      {{256{!init_busy_bank[1]}}, {256{!init_busy_bank[0]}}};
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       bank_read;
@@ -196,9 +200,9 @@ module psr_staging (
 
     assign bank_read = read_en && read_pos[0] == b[0];
     assign bank_write = (skid_valid || direct_write) && bank_write_pos[0] == b[0];
-    assign bank_ce = init_busy || bank_read || bank_write;
-    assign bank_we = init_busy || bank_write;
-    assign bank_addr = init_busy ? init_addr[5:0] : (bank_write ? bank_write_pos[6:1] : read_pos[6:1]);
+    assign bank_ce = init_busy_bank[2+b] || bank_read || bank_write;
+    assign bank_we = init_busy_bank[2+b] || bank_write;
+    assign bank_addr = init_busy_bank[2+b] ? init_addr[5:0] : (bank_write ? bank_write_pos[6:1] : read_pos[6:1]);
 
     for (genvar half = 0; half < 2; half++) begin : g_macro
       psr_sram_64x256 u_sram (

@@ -4,6 +4,7 @@ module psr_tag_table #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        init_busy,
+  input  logic [3:0]  init_busy_bank,
   input  logic [10:0] init_addr,
   input  logic        scan_en,
 
@@ -68,17 +69,17 @@ module psr_tag_table #(
         merged = {bank_rdata[b][63:32], queue_entry[0]};
     end
 
-    // macro port
+    // macro port, with a copy of init_busy of its own (psr_clock_reset)
     always_comb begin
-      ce = init_busy || read_here || issue_read || issue_write;
-      we = init_busy || issue_write;
-      if (init_busy)
+      ce = init_busy_bank[b] || read_here || issue_read || issue_write;
+      we = init_busy_bank[b] || issue_write;
+      if (init_busy_bank[b])
         addr = init_addr[7:0];
       else if (read_here)
         addr = tt_rd_tag[9:2];
       else
         addr = queue_tag[0][9:2];
-      if (init_busy)
+      if (init_busy_bank[b])
         wdata = '0;
       else
         wdata = merged;

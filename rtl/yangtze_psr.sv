@@ -60,6 +60,7 @@ module yangtze_psr #(
   logic         lock_ref;
   logic [2:0]   epoch;
   logic         init_busy;
+  logic [24:0]  init_busy_copy;
   logic [10:0]  init_addr;
 
   // doorbell and context store
@@ -247,6 +248,7 @@ module yangtze_psr #(
     .lock_ref   (lock_ref),
     .epoch      (epoch),
     .init_busy  (init_busy),
+    .init_busy_copy (init_busy_copy),
     .init_addr  (init_addr)
   );
 
@@ -259,7 +261,7 @@ module yangtze_psr #(
   psr_doorbell u_doorbell (
     .clk           (clk_core),
     .rst_n         (rst_n_unit[0]),
-    .init_busy     (init_busy),
+    .init_busy     (init_busy_copy[0]),
     .init_addr     (init_addr),
     .scan_en       (scan_en),
     .qm_db_valid   (qm_db_valid),
@@ -282,7 +284,8 @@ module yangtze_psr #(
   psr_context_store u_context_store (
     .clk             (clk_core),
     .rst_n           (rst_n_unit[1]),
-    .init_busy       (init_busy),
+    .init_busy       (init_busy_copy[1]),
+    .init_busy_bank (init_busy_copy[16:9]),
     .init_addr       (init_addr),
     .scan_en         (scan_en),
     .db_valid        (db_valid),
@@ -346,7 +349,7 @@ module yangtze_psr #(
   psr_drr_arbiter u_drr_arbiter (
     .clk            (clk_core),
     .rst_n          (rst_n_unit[2]),
-    .init_busy      (init_busy),
+    .init_busy      (init_busy_copy[2]),
     .init_addr      (init_addr),
     .scan_en        (scan_en),
     .slot_available (slot_available),
@@ -379,7 +382,7 @@ module yangtze_psr #(
   ) u_pool_allocator (
     .clk            (clk_core),
     .rst_n          (rst_n_unit[3]),
-    .init_busy      (init_busy),
+    .init_busy      (init_busy_copy[3]),
     .init_addr      (init_addr),
     .scan_en        (scan_en),
     .load_valid     (load_valid),
@@ -420,7 +423,8 @@ module yangtze_psr #(
   ) u_tag_table (
     .clk         (clk_core),
     .rst_n       (rst_n_unit[4]),
-    .init_busy   (init_busy),
+    .init_busy   (init_busy_copy[4]),
+    .init_busy_bank (init_busy_copy[20:17]),
     .init_addr   (init_addr),
     .scan_en     (scan_en),
     .tt_wr_ready (tt_wr_ready),
@@ -437,7 +441,7 @@ module yangtze_psr #(
   ) u_completion (
     .clk                 (clk_core),
     .rst_n               (rst_n_unit[5]),
-    .init_busy           (init_busy),
+    .init_busy           (init_busy_copy[5]),
     .init_addr           (init_addr),
     .scan_en             (scan_en),
     .epoch               (epoch),
@@ -481,7 +485,7 @@ module yangtze_psr #(
   psr_request_builder u_request_builder (
     .clk                 (clk_core),
     .rst_n               (rst_n_unit[6]),
-    .init_busy           (init_busy),
+    .init_busy           (init_busy_copy[6]),
     .init_addr           (init_addr),
     .scan_en             (scan_en),
     .epoch               (epoch),
@@ -543,7 +547,8 @@ module yangtze_psr #(
   psr_staging u_staging (
     .clk              (clk_core),
     .rst_n            (rst_n_unit[7]),
-    .init_busy        (init_busy),
+    .init_busy        (init_busy_copy[7]),
+    .init_busy_bank (init_busy_copy[24:21]),
     .init_addr        (init_addr),
     .scan_en          (scan_en),
     .wr_valid         (wr_valid),
@@ -572,7 +577,7 @@ module yangtze_psr #(
   psr_cxl_tx u_cxl_tx (
     .clk            (clk_core),
     .rst_n          (rst_n_unit[8]),
-    .init_busy      (init_busy),
+    .init_busy      (init_busy_copy[8]),
     .init_addr      (init_addr),
     .scan_en        (scan_en),
     .hdr_push       (hdr_push),
