@@ -852,6 +852,16 @@ cycle for the unit resets, 2,048 cycles for initialisation and one cycle for
 their own registers. The resulting figure at the ports is given in the
 interface specification, section Core reset.
 
+``init_busy`` selects the address, write enable and data of every SRAM, so one
+flop for the whole die missed setup by 157.4 ps at SS after routing (run
+pass-5). Each unit, and each SRAM bank of the context store, the tag table and
+the staging buffer, therefore takes a copy of its own (``init_busy_copy``, 25
+flops). A copy runs on the free-running core clock, is set while the init
+counter is in reset and is cleared by the last initialisation write, so it
+equals ``init_busy`` in every cycle. Synthesis keeps the copies, which it
+would otherwise merge. The register port's synchroniser takes the original
+flop.
+
 Register accesses to the core cross by a four-phase level handshake with a
 ``psr_sync`` in each direction. The ``refclk`` side loads the write flag,
 address, data and both selects into registers that stay unchanged while its

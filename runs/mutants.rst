@@ -31,3 +31,36 @@ The six control-logic survivors (90, 94, 95, 99, 104 and 106, in the
 completion unit's slot pipeline, the dropped-beat counter's saturation, the
 allocator's entry order and load release, and the free-tag offer) were not
 analysed.
+
+Run on the init_busy copies
+===========================
+
+The same check on RTL 104f1cc, which gives each unit and SRAM bank a copy
+of ``init_busy``, caught 27 of 30 over all modules (25 caught, 2 hung, one
+more replaced as equivalent) and 18 of 20 in control logic (15 caught, 3
+hung). Both draws pass.
+
+.. list-table:: Survivors over all modules
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Finding
+   * - 3
+     - ``psr_clock_gate.sv`` line 8, one slot's gate clock inverted
+     - As mutant 3 above.
+   * - 9
+     - ``psr_drr_arbiter.sv`` line 198, ``arm_count`` bit 1 stuck at 1
+     - As mutant 10 above (equivalent by the same argument).
+   * - 12
+     - ``psr_clock_reset.sv`` line 149, ``~init_end`` inverted in one copy
+     - The mutated copy, traced in the mutated netlist, selects the port of
+       one tag table bank (8-bit address, 64-bit data). It falls one cycle
+       after the reset, so that bank keeps its old words. A tag table word is
+       read only for an outstanding tag, which the free map and the epoch
+       decide, and every outstanding tag's word is written at its grant, so
+       the old words reach no port. No test at the ports can catch it. The
+       argument was made by reading the RTL, not by a proof.
+
+The control-logic survivors 96 (the dropped-beat counter's saturation) and
+101 (the allocator's return order) were not analysed.
