@@ -13,17 +13,6 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# The routed detours spread the tree's leaves from 49 ps placed to 106 ps (clock-3), so the tree is
-# balanced again on global-route parasitics, with the test inputs at 0 for the measurement.
-source flow/cts_balance.tcl
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-balance_clock_tree global_routing 2
-global_route -end_incremental -congestion_report_file $out/grt_congestion_balance.rpt
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-
 # cells repair may not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
