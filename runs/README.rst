@@ -250,6 +250,24 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0
      - not run
      - n/a
+   * - `pass-6`_ post_cts
+     - 104f1cc, flow 888e343
+     - clock tree (clock-3) and repair, init_busy copies, tester ports on test_clk
+     - +12.0
+     - 0
+     - -1.3 ps
+     - not run
+     - not run
+     - 19,971
+   * - `pass-6`_ grt
+     - 104f1cc, flow 99961ca
+     - global route with repair after it (the default)
+     - +4.0
+     - 0
+     - +3.7 ps
+     - 0
+     - not run
+     - 20,361
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -267,3 +285,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _bench-range: bench-range.rst
 .. _pass-5: pass-5.rst
 .. _clock-3: clock-3.rst
+.. _pass-6: pass-6.rst

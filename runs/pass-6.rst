@@ -1,0 +1,97 @@
+==================================================
+pass-6: init_busy copies and repair at global route
+==================================================
+
+Pass-6 is ``make signoff THREADS=10 FLOW_ECO=0`` in a clean checkout, from
+synthesis, with the RTL of 104f1cc and the clock-3 tree. It is the first
+pass with repair after global route (the default) and the first on the
+clock-3 tree to reach the detailed route. The ECO stage was left out
+(``FLOW_ECO=0``), because its detailed route takes up every net again and
+the pass had no time for a second route. Slack before the route is at SS
+for setup and FF for hold, on placement or global-route parasitics and the
+typical-only fakeram views, so it is an estimate.
+
+Changes from pass-5
+===================
+
+* ``init_busy`` (104f1cc). Pass-5's routed worst path was the one
+  ``init_busy`` flop selecting the ports of every SRAM::
+
+     init_busy$_SDFFE_PN1P_ ... wire10636/Y (BUFx16f_ASAP7_75t_SL) 151.7
+     u_context_store.g_bank[7].u_sram.u_ram/addr_in[5]   -157.4   slack (VIOLATED)
+
+  Each unit, and each bank of the context store, the tag table and the
+  staging buffer, now takes one of 25 equal copies, kept in synthesis.
+  Synthesis gave 95,003 cells (93,906 before), because each bank now clears
+  its own write data. Bench, coverage and mutants pass (runs/mutants.rst).
+* Tester ports (99bd9f7). The flow timed ``reg_rdata`` and ``reg_ack``
+  against ``refclk`` only, so it never repaired their hold in the test
+  modes, where their registers see ``test_clk`` about 80 ps before the core
+  registers (pass-5: -40.5 ps in shift at FF). The flow's constraints now
+  add the tester ports against the mean ``test_clk`` arrival, as the test
+  modes set them. On pass-5's global-route database the flow then reported
+  the same path at -40.8 ps.
+* Output buffers (888e343). After placement ``pb_req_beats[0..2]`` and
+  ``core_reset`` met logic inside with no buffer between (their nets also
+  load ``u_staging.sent_beats`` and the reset logic). Each such output now
+  gets a buffer beside its pin.
+
+One start failed. Balancing the tree again on global-route parasitics
+(``balance_clock_tree global_routing 2``, as run clock-3's harness did) added
+281 and 32 delay buffers, and the next ``repair_design`` stopped::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Two trials on pass-6's post_cts database stopped the same way, one with a
+single round inside an incremental route and one with a single round and a
+full second route. The second balancing was taken out of ``flow/grt.tcl``
+again (99961ca), and the pass restarted from the global route.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Note
+   * - synth
+     - n/a
+     - n/a
+     - 95,003 cells
+   * - place
+     - +9.7 ps
+     - not timed
+     - 48.6% utilisation; only ``clk_core_out`` without a buffer, which
+       the tree stage buffers
+   * - cts
+     - n/a
+     - n/a
+     - 172, 49 and 15 delay buffers in three balancing rounds; the
+       ``refclk`` tree 24.7 ps ahead of the core tree in test mode
+   * - post_cts
+     - +12.0 ps
+     - -1.3 ps
+     - 1,475 hold endpoints before repair, 1,766 hold cells; 49.9%
+       utilisation, 11.2% SLVT
+   * - grt, before repair
+     - -29.8 ps
+     - -37.2 ps (2,121 endpoints)
+     - no overflow, 22.2% of M2 to M7 used, 1.64 m of wire
+   * - grt, after repair
+     - +4.0 ps
+     - +3.7 ps
+     - 369 slew nets repaired (743 buffers), 8 setup buffers, 2,087 hold
+       cells; 41 pins over the slew limit remain; 50.3% utilisation
+
+The ``init_busy`` paths are gone from the worst paths. Before repair the
+worst setup path at global route was a completion slot's flag gate enable
+(-29.8 ps). After repair the worst are that gate (+4.0 ps), the stale
+counter from ``free_tag[1]`` (+4.9 ps) and the arbiter's forwarding into
+``w_first`` (+5.6 ps). The worst hold path is the south pin register into
+the staging skid buffer (+3.7 ps). The clock-3 tree without the second
+balancing gives a setup skew of 150.4 ps in ``report_clock_skew`` at global
+route, which counts the clock gates and the uncertainty.
