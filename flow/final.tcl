@@ -3,6 +3,22 @@ read_db $out/eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 source flow/flow_sdc.tcl
+
+# Each port's net carries the port's name. A buffer added at an output port in placement left the port
+# on a new net and the port's name on the driver's side, which the netlist then joined to the port.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set inner [$block findNet [$bterm getName]]
+  if {$inner ne "NULL"} {
+    $inner rename "[$bterm getName]_inner"
+  }
+  $net rename [$bterm getName]
+  puts "final: net of port [$bterm getName] renamed"
+}
 set_propagated_clock [all_clocks]
 set_thread_count $::env(FLOW_THREADS)
 
