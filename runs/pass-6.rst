@@ -95,3 +95,53 @@ counter from ``free_tag[1]`` (+4.9 ps) and the arbiter's forwarding into
 the staging skid buffer (+3.7 ps). The clock-3 tree without the second
 balancing gives a setup skew of 150.4 ps in ``report_clock_skew`` at global
 route, which counts the clock gates and the uncertainty.
+
+Routed
+======
+
+The detailed route ended with 0 violations after seven iterations (17:43,
+1 h 42 min with pin access, peak about 37 GB), close to pass-5's course
+(11,642, then 9,808 violations after the first two optimisation iterations).
+The final stage's own report on the extracted SPEF, which equals sign-off's
+timing (run corr-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - pass-5 (routed)
+     - pass-6 at global route
+     - pass-6 routed
+   * - Setup WNS at SS (func)
+     - -157.4 ps
+     - +4.0 ps
+     - -59.6 ps, TNS -0.95 ns
+   * - Hold WNS at FF
+     - -17.2 ps (func)
+     - +3.7 ps
+     - -27.0 ps, TNS -0.83 ns
+   * - Pins over the slew limit
+     - 4,873
+     - 41
+     - 1,120, of which 1,072 scan enables
+   * - Utilisation
+     - 49.85%
+     - 50.3%
+     - 50.3%
+
+The worst setup path is a completion slot's flag-gate enable from
+``u_completion.g_slot[89].pending`` (a 17-gate cone into an
+``ICGx2``), whose last two gates drive 20 fF with slews of 225 and 158 ps
+once routed; at global route the same path had +4.0 ps. The slew misses are
+the scan-enable inputs of the completion slots' flops (worst 484.8 ps
+against 320 ps), whose buffer trees were sized on global-route wires. Both
+are what the ECO stage repairs on extracted parasitics, and it was left out
+of this pass for time.
+
+The first sign-off run on this database found loops in the final netlist
+through ``core_reset`` and ``pb_req_beats[0..2]``: the output buffers of
+888e343 had left each port's name on the driver's side of its buffer, and
+the netlist joined that net to the port. The final stage now gives each
+port's net its port's name (a565e0f), and the run was stopped and started
+again from the final stage.
