@@ -268,6 +268,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0
      - not run
      - 20,361
+   * - `pass-6`_ final
+     - 104f1cc, flow a565e0f
+     - routed (no ECO), filled, GDS, ``signoff run --record``
+     - -59.6
+     - -0.95
+     - -8.7 ps func FF, -27.0 ps shift FF
+     - 0
+     - 0 (router); deck: 35,224 V1.M2.EN.2 and others
+     - 20,361
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst

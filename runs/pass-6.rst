@@ -145,3 +145,40 @@ through ``core_reset`` and ``pb_req_beats[0..2]``: the output buffers of
 the netlist joined that net to the port. The final stage now gives each
 port's net its port's name (a565e0f), and the run was stopped and started
 again from the final stage.
+
+Sign-off
+========
+
+``signoff run signoff/yangtze_psr.toml --record`` on the final database of
+a565e0f, as ``make signoff`` runs it::
+
+   PASS  lock, size, structure, design, equiv, bench, coverage, gatesim,
+         mutants, rtl, grid, power, placement, parasitics, corners
+   FAIL  lvs          6 of 7 items passed
+         fail gds/wires: 177 wires, vias or pins of the database are missing
+         from the GDS: on M2 at 200.634 3.357 um ...
+   OPEN  drc          2 of 8 items passed
+         fail rule/V1.M2.EN.2: 35224 ... fail rule/M3.S.6: 4359 ...
+         fail rule/M2.S.6: 772 ... (190 of the die's 950 windows)
+   FAIL  crossings    13 of 14 items passed
+         fail pending/*: nothing fails under the pending row
+         yangtze_psr:crossings: remove the row
+   OPEN  electrical   1 of 19 items passed
+         fail slew/func/SS: 795 pins over; worst
+         u_completion.g_slot[126].state[36]$_DFF_P_/SE 0.466 ns (at most 0.32)
+   OPEN  slack        66 of 72 items passed
+         fail setup/func/SS: -0.059646 ns ... 52 of 67352 endpoints miss
+         fail hold/func/FF: -0.008657 ns ... 24 of 67289 endpoints miss
+         fail hold/shift/FF: -0.027008 ns ... 67 of 67363 endpoints miss
+         fail output_hold/shift/FF: -0.017433 ns, reg_rdata[31] ...
+
+The sign-off setup figure equals the flow's own (-59.6 ps, same path).
+The crossings check has nothing left to fail: the end of chain 7 on
+``cross_blocked`` and its entry hold on the routed pass, so the pending row
+is removed. The first sign-off run of this pass, before a565e0f, had failed
+equivalence on the output buffers' net names; this one passes it.
+
+The DRC markers are new against pass-2, whose deck run found only
+V8.AUX.1. The router reported no violations, so the deck and the router's
+rules differ on these shapes; which cells or vias they sit on was not
+examined for lack of time, nor the 177 M2 wires that the GDS lacks.

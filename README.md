@@ -23,53 +23,48 @@ interface*, integration notes and the design review table).
 
 ## Status
 
-The design is **not signed off**. The last full sign-off run is pass-2
-(commit 86dba76, SIGNOFF FAIL, 21 checks passed); its misses and what has
-changed since are listed in `signoff/pending`. The RTL was frozen at b4006fb;
-it has changed once since, with the reason in the commit: the completion
-unit's turn-slot read, which missed setup by 370.9 ps at sign-off, is now
-pipelined in two steps (744fd89). An independent review of that change found
-one stale figure in the specification, now fixed (doc/design_review.rst).
+The design is **not signed off**. The last full sign-off run is pass-6
+(`make signoff THREADS=10 FLOW_ECO=0` in a clean checkout at a565e0f, with the
+RTL of 104f1cc), recorded in `runs/pass-6.rst` and `runs/signoff.csv`. Its
+misses are listed in `signoff/pending`. Release 1.0 has not been made: no
+`signoff run --release` was run, because misses stand.
 
-Since pass-2:
+The RTL was frozen at b4006fb and has changed twice since, each time with the
+sign-off report named in the commit: the completion unit's turn-slot read is
+pipelined (744fd89), and `init_busy` has 25 equal copies, one beside each group
+of SRAMs (104f1cc), after the single flop missed setup by 157.4 ps routed.
 
-- The flow's timing agrees with sign-off. Its final stage had never read the
-  SPEF it extracted; on pass-2's routed database it now gives the same setup
-  and hold figures and worst paths as sign-off, to 0.1 ps (run corr-1).
-- With the pipelined read, placement meets setup by 9.8 ps, the tree stage by
-  10.7 ps with hold at -0.9 ps, and global route without repair reaches
-  -40.7 ps and -15.0 ps, with no overflow (run pass-4). Scan chains are
-  reordered by clock leaf and hold repair uses the kit's hold cells: 721 hold
-  buffers after the tree, where pass-3 needed 10,852.
-- The power grid carries its M8 ties across the SRAMs, with straps at 3.2 um
-  and bumps modelled at 20 um. On pass-2's power the static drop is estimated
-  at 1.59% on `VDD`, 1.63% on `VSS` and 0.14% on `VDD_PLL`, and the V8.AUX.1
-  markers are gone (run grid-2, analyze_power_grid; sign-off's ir check needs
-  a routed database).
-- The clock tree has eight cells from the PLL pin to a register (was ten). On
-  pass-3's placement its latest register is at 355.4 ps at the tree stage and
-  431.4 ps after global route, port skew is 34.6 ps and `clk_core_out` lies
-  within 10 ps of the north port registers (run clock-3, not yet routed in
-  detail). The insertion limit of 350 ps is missed by every form tried; the
-  stage budget is in the specification's clock tree section.
-- The testbench runs whole at 512, 1,024 and 1,536 tags (run bench-range).
-- The hand-off views are built and read back against the flat design within
-  0.05 ps (run views-1, on pass-2).
-- Every input port has a buffer, and an ECO stage on the routed database
-  (`flow/eco.tcl`) repairs on extracted parasitics. Its detailed route takes
-  up every net again and costs about as much as the first route.
+In pass-6:
+
+- Sign-off passes lock, size, structure, design, equivalence, bench,
+  coverage, gate-level simulation, mutants, RTL, grid, power and placement.
+- The detailed route ended with no router violations. The flow's timing on
+  the extracted SPEF (equal to sign-off's, run corr-1) is -59.6 ps setup at
+  SS on a completion slot's flag-gate enable and -27.0 ps hold at FF, with
+  1,120 pins over the slew limit, 1,072 of them scan enables. At global
+  route, after repair, setup was +4.0 ps and hold +3.7 ps. The ECO stage,
+  which repairs these on extracted parasitics, was left out for time
+  (`FLOW_ECO=0`); its detailed route takes up every net again.
+- The sign-off DRC deck finds spacing and enclosure markers on M2 to M4 and
+  V1 that the router does not (for example 35,224 of V1.M2.EN.2 in 190 of
+  950 windows), and sign-off's LVS finds 177 database wires on M2 missing
+  from the GDS. Neither cause is yet found. The V8.AUX.1 markers of pass-2
+  are gone.
+- Utilisation is 50.3% against 51% to 53% in the locked outline.
+- Clock insertion (350 ps) is missed by every tree form tried, with the
+  stage budget in the specification's clock tree section.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | sign-off: -370.9 ps on the turn-slot read, now pipelined; -40.7 ps at global route without repair after it | pass-2, 86dba76; pass-4 grt, eff6873 | open |
-| Hold at SS and FF | sign-off: -193.1 ps in func, -260.7 ps in shift and capture (TritonCTS tree); -15.0 ps at global route with the own tree | pass-2, 86dba76; pass-4 grt, eff6873 | open |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | sign-off: -59.6 ps on a completion slot's flag-gate enable, 52 endpoints (no ECO stage); +4.0 ps at global route after repair | pass-6, a565e0f | open |
+| Hold at SS and FF | sign-off: -8.7 ps in func, -27.0 ps in shift, -17.4 ps at `reg_rdata` in shift (FF); +3.7 ps at global route after repair | pass-6, a565e0f | open |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths | corr-1, 18bdf24 | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | -72.8 ps routed (pass-2's database with its SPEF, TritonCTS tree); +24.8 ps at global route with the own tree | corr-1; pass-4 grt, eff6873 | open |
 | Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
-| Utilisation 52% (routed database) | 52.19%, `make targets` | pass-2, 86dba76 | met |
-| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes | pass-2, 86dba76 | met |
-| DRC | sign-off: V8.AUX.1 at 10 places; none in 27 windows of the new grid | pass-2, 86dba76; grid-2, ecd2c1f | open until routed |
+| Utilisation 52% (routed database) | 50.3% (flow report on the routed database; 52.19% in pass-2 with 10,852 hold buffers) | pass-6, a565e0f | missed, listed |
+| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes; the detailed route ends with no violations | pass-2, 86dba76; pass-6, a565e0f | met |
+| DRC | sign-off: V8.AUX.1 gone; 35,224 V1.M2.EN.2, 4,359 M3.S.6, 772 M2.S.6 and others in 190 of 950 windows; LVS finds 177 M2 wires missing from the GDS | pass-6, a565e0f | open, cause not found |
 | SLVT at most 25% of cells | 8.04% routed; 11.4% after the own tree | pass-2, 86dba76; pass-4, eff6873 | met |
 | Static IR drop within 2% (core and PLL rails) | sign-off: VDD 17.4%, VSS 8.2%, VDD_PLL 0.44%; estimate with the new grid 1.59%, 1.63%, 0.14% | pass-2, 86dba76; grid-2, ecd2c1f | open until routed |
 | Clock insertion at most 350 ps | 781.3 ps routed (TritonCTS tree); 431.4 ps at global route for the tree of clock-3 | pass-2, 86dba76; clock-3, b4577d4 | missed, listed |
@@ -78,11 +73,11 @@ Since pass-2:
 | Scan: eight chains within one flop | 3,648 and 3,647 flops, 29,182 in all; `make scan_sim` passes on the final netlist | pass-2, 86dba76 | met |
 | No control output unknown after reset | `make reset_x` passes | pass-2, 86dba76 | met |
 | 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench) | bench-range, 744fd89 | met in simulation |
-| Coverage 90% of lines and branches | 99.7% of lines, 99.5% of branches; coverage passes on the pipelined RTL | pass-2; 744fd89 | met |
-| Mutants (85% over all modules, 70% in control logic) | pass (sign-off mutants check) on the pipelined RTL | 744fd89 | met |
+| Coverage 90% of lines and branches | coverage passes in sign-off | pass-6, a565e0f | met |
+| Mutants (85% over all modules, 70% in control logic) | 27 of 30 and 18 of 20 (runs/mutants.rst); sign-off mutants check passes | pass-6, a565e0f | met |
 | Completion to grant within 6 cycles | latency run passes, offsets unchanged by the pipeline stage | sign-off bench, 744fd89 | met in simulation |
 | Pool stress run, every stream progressing | passes at 512, 1,024 and 1,536 tags | bench-range, 744fd89 | met in simulation |
-| Size about 48,000 cells (locked 96,000) | 93,906 after synthesis, 104,639 after the tree | pass-4, eff6873 | over the estimate; the synthesised count is inside the locked size |
+| Size about 48,000 cells (locked 96,000) | 95,003 after synthesis, 107,538 routed | pass-6, a565e0f | over the estimate; the synthesised count is inside the locked size |
 | Bench at `NUM_TAGS` = 512 and 1,536 (`make bench_512`, `make bench_1536`) | all 11 runs pass at 512, 1,024 and 1,536; 25.89 GB/s at 512 tags, at the turn-slot bound of 25.9 GB/s | bench-range, 744fd89 | met |
 | Hand-off views read back | 40 checks pass; models within 0.05 ps of the flat design | views-1, eff6873 | met on pass-2 |
 
