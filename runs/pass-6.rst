@@ -182,3 +182,11 @@ The DRC markers are new against pass-2, whose deck run found only
 V8.AUX.1. The router reported no violations, so the deck and the router's
 rules differ on these shapes; which cells or vias they sit on was not
 examined for lack of time, nor the 177 M2 wires that the GDS lacks.
+
+When this record was written the run was still in its timing audits, and
+the ir, clocks, sdc and record checks had not printed their verdicts. The ir
+analysis logs of the run read a worst drop of 1.36% on ``VDD`` (8.57 mV) and
+1.66% on ``VSS`` (10.4 mV). The project's own scripts that ``make signoff``
+runs after sign-off (views, ``final_timing``, ``scan_sim``, ``reset_x``,
+``targets``, ``picture``) had not run, so clock insertion, skew and the
+picture are not yet measured on this pass.

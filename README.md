@@ -66,7 +66,7 @@ In pass-6:
 | Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes; the detailed route ends with no violations | pass-2, 86dba76; pass-6, a565e0f | met |
 | DRC | sign-off: V8.AUX.1 gone; 35,224 V1.M2.EN.2, 4,359 M3.S.6, 772 M2.S.6 and others in 190 of 950 windows; LVS finds 177 M2 wires missing from the GDS | pass-6, a565e0f | open, cause not found |
 | SLVT at most 25% of cells | 8.04% routed; 11.4% after the own tree | pass-2, 86dba76; pass-4, eff6873 | met |
-| Static IR drop within 2% (core and PLL rails) | sign-off: VDD 17.4%, VSS 8.2%, VDD_PLL 0.44%; estimate with the new grid 1.59%, 1.63%, 0.14% | pass-2, 86dba76; grid-2, ecd2c1f | open until routed |
+| Static IR drop within 2% (core and PLL rails) | sign-off's analysis logs: VDD 1.36%, VSS 1.66% (the ir check's verdict and `VDD_PLL` had not printed when the session stopped) | pass-6, a565e0f | open until the check reports |
 | Clock insertion at most 350 ps | 781.3 ps routed (TritonCTS tree); 431.4 ps at global route for the tree of clock-3 | pass-2, 86dba76; clock-3, b4577d4 | missed, listed |
 | Clock skew at most 80 ps | 358.5 ps routed (TritonCTS tree); 106.4 ps at global route for the tree of clock-3 | pass-2, 86dba76; clock-3, b4577d4 | open |
 | Port skew (sign-off clocks check, 62.5 ps) | 116.5 ps (pass-2 sign-off); 34.6 ps at global route for the tree of clock-3 | pass-2; clock-3, b4577d4 | open until routed |
