@@ -87,7 +87,10 @@ $(OUT)/drt.odb: $(OUT)/grt.odb flow/drt.tcl
 
 # last repairs on the routed database with extracted parasitics, and an incremental route
 eco: $(OUT)/eco.odb
-$(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl
+# The routed database's parasitics come from a session of its own (flow/extract.tcl), since the
+# extraction drops the router's patches from the database that it reads.
+$(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl
+	$(FLOW_ENV) FLOW_DB=$(OUT)/drt.odb FLOW_SPEF=$(OUT)/eco_routed.spef $(OPENROAD) -log $(OUT)/eco_extract.log flow/extract.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 
 final: $(OUT)/final.odb

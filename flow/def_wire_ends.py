@@ -14,6 +14,8 @@ The GDS recipe's DEF reader joins the short step onto the long segment and ends 
 last point gives exactly the database's metal: the long segment with its default extension
 covers the short step wherever the step is at most half a width.
 
+The router's patches (RECT after a point) pass through as they are.
+
 Usage: def_wire_ends.py IN.def OUT.def TECH.lef
 Prints the number of ends rewritten; fails on a route token it does not know.
 """
@@ -93,7 +95,17 @@ def main():
         keep = [True] * len(tokens)
         layer = None
         points = []         # (x, y, token index, extension) of this path's points so far, '*' resolved
+        rect = 0            # numbers of a patch (RECT ( dx1 dy1 dx2 dy2 )) still to pass over
         for i, (tok, m) in enumerate(tokens):
+            if rect:
+                if not re.fullmatch(r"-?\d+", tok):
+                    sys.exit(f"def_wire_ends: patch with {tok!r} among its numbers in {body[:80]!r}")
+                rect -= 1
+                continue
+            if tok == "RECT":
+                # a patch of the layer's metal at the last point; it ends no wire and moves no point
+                rect = 4
+                continue
             if m.group(1) is not None:
                 x = points[-1][0] if m.group(1) == "*" else int(m.group(1))
                 y = points[-1][1] if m.group(2) == "*" else int(m.group(2))

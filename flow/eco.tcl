@@ -6,13 +6,9 @@ source flow/flow_sdc.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(FLOW_THREADS)
 
-# extracted parasitics of the routed database, one extraction for both corners
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_routed.spef
+# extracted parasitics of the routed database, one extraction for both corners, written by
+# flow/extract.tcl in a session of its own: extraction in this session would drop the router's
+# patches from the wires that this stage writes
 read_spef -corner slow $out/eco_routed.spef
 read_spef -corner fast $out/eco_routed.spef
 
@@ -30,7 +26,7 @@ set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if {$clean || ([info exists ::env(FLOW_ECO)] && !$::env(FLOW_ECO))} {
   puts "eco: routed database passed on unchanged"
-  write_db $out/eco.odb
+  file copy -force $out/drt.odb $out/eco.odb
   exit
 }
 
