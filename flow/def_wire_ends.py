@@ -93,6 +93,7 @@ def main():
         head, wiring = body[:routed.start()], body[routed.start():]
         tokens = [(m.group(0), m) for m in TOKEN.finditer(wiring)]
         keep = [True] * len(tokens)
+        replace = {}        # token index: the point's new text
         layer = None
         points = []         # (x, y, token index, extension) of this path's points so far, '*' resolved
         rect = 0            # numbers of a patch (RECT ( dx1 dy1 dx2 dy2 )) still to pass over
@@ -115,6 +116,17 @@ def main():
                 if ext is not None and int(ext) == 0 and points and points[-1][2] == i - 1 and layer in half:
                     step = abs(x - points[-1][0]) + abs(y - points[-1][1])
                     short = 0 < step <= half[layer]
+                if short and nxt in ("NEW", ";", "+") and points[-1][3] is None and len(points) == 1:
+                    # The step is the whole path: its metal runs from half a width before its first
+                    # point to its end. Dropping the end would leave a lone point, which the reader
+                    # draws as nothing, so the path is written from that start with no extensions.
+                    x0, y0 = points[0][0], points[0][1]
+                    sx = (x > x0) - (x < x0)
+                    sy = (y > y0) - (y < y0)
+                    replace[points[0][2]] = "( %d %d 0 )" % (x0 - sx * half[layer], y0 - sy * half[layer])
+                    rewritten += 1
+                    points.append((x, y, i, ext))
+                    continue
                 if short and nxt in ("NEW", ";", "+") and points[-1][3] is None:
                     # the wire ends here: the previous point's default extension covers the step
                     keep[i] = False
@@ -149,9 +161,12 @@ def main():
                 sys.exit(f"def_wire_ends: unknown route token {tok!r} in {body[:80]!r}")
         rebuilt = []
         last_end = 0
-        for (tok, m), k in zip(tokens, keep):
+        for j, ((tok, m), k) in enumerate(zip(tokens, keep)):
             if not k:
                 rebuilt.append(wiring[last_end:m.start()].rstrip(" "))
+                last_end = m.end()
+            elif j in replace:
+                rebuilt.append(wiring[last_end:m.start()] + replace[j])
                 last_end = m.end()
         rebuilt.append(wiring[last_end:])
         out.append(head + "".join(rebuilt))
