@@ -114,8 +114,9 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)
 gds: $(OUT)/final.gds
 MACRO_LEFS := $(filter-out $(PLATFORM)/lef/asap7_tech% $(PLATFORM)/lef/asap7sc7p5t%,$(LEFS))
 # The DEF's short zero-extension wire ends are written so that KLayout's DEF reader draws the
-# database's metal (flow/def_wire_ends.py), and the M2 and M3 patches that the router leaves out are
-# added to the streamed layout (flow/gds_metal_fix.py). Any path that the reader still joins fails.
+# database's metal (flow/def_wire_ends.py). flow/gds_metal_fix.py adds M2 and M3 metal at via-only
+# pads and diagonal line ends that lack it; with the router's patches kept in the database it finds
+# none (run patch-1), and its counts stand in the log. Any path that the reader still joins fails.
 $(OUT)/final.gds: $(OUT)/final.odb flow/def_wire_ends.py flow/gds_metal_fix.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $(OUT)/final.lyt \
 	  --lef-files $(LEFS) --reference-dir $(OUT) --use-relative-paths

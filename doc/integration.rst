@@ -556,11 +556,11 @@ constraints and each corner's model in a session of its own, and
      - Content
    * - ``yangtze_psr.gds``
      - Layout with fill cells. The SRAMs and the PLL are empty cells, since
-       their views are abstracts. The top cell also holds M2 and M3 patches
-       that the database does not: via-only M2 pads lengthened to the
-       technology LEF's minimum size, and line ends on neighbouring tracks
-       lengthened to meet the corner spacing (run gds-1). Each is at most
-       10 nm of metal on its own net, and the SPEF leaves them out
+       their views are abstracts. The metal is the routed database's,
+       the router's patches included (run patch-1); the GDS stage's check
+       for via-only M2 pads under the minimum size and for line ends too
+       close at their corners adds metal only where it finds one, and
+       found none on pass-7's database with the patches kept
    * - ``yangtze_psr.lef``
      - Abstract of the outline, with the 1,418 signal pins on M4 and M5, the
        supply pins on M9, and every layer from M1 to M9 blocked over the

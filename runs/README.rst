@@ -322,6 +322,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0
      - not run
      - 20,311
+   * - `patch-1`_
+     - 8abf40d, ECO stage 49d90ea, GDS stage 6bbf41f
+     - pass-7's routed database with its patches kept: swaps, final stage, GDS; ``signoff run --only lvs,drc,routing,slack,electrical``; ``FLOW_ECO=2`` stopped twice with DRT-1231
+     - +3.0
+     - 0
+     - -13.3 ps func and shift FF (sign-off)
+     - 0
+     - deck passes (190 of 950 windows); lvs and routing pass
+     - 20,311
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -343,3 +352,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _pass-7: pass-7.rst
 .. _gds-1: gds-1.rst
 .. _eco-1: eco-1.rst
+.. _patch-1: patch-1.rst

@@ -9,14 +9,15 @@ their stream in one grant, and a two-level deficit round-robin arbiter shares
 the block between queues. It is built flat in ASAP7 with 20 SRAM macros and a
 black-box PLL (`pll_800m`) in the south-east corner.
 
-![routed design of run pass-2: standard cells coloured by unit, SRAMs outlined, pin rows by interface, clock trunk from the PLL in the south-east corner](runs/pass_2_units.png)
+![routed design of run pass-7: standard cells coloured by unit, SRAMs outlined, pin rows by interface, clock trunk from the PLL in the south-east corner](runs/pass_7_units.png)
 
-The picture is the routed database of run pass-2, drawn by `make picture`:
-the payload runs from the packet buffer pins in the south through the
-staging SRAMs to the CXL pins in the north, and the control from the
-doorbell pins in the west through the context banks and the arbiter to the
-allocator and tag table in the east. The unit of an unnamed synthesised
-gate is taken from the registers around it.
+The picture is the routed database of run pass-7 (8abf40d), drawn by
+`make picture` in pass-7's sign-off run: the payload runs from the packet
+buffer pins in the south through the staging SRAMs to the CXL pins in the
+north, and the control from the doorbell pins in the west through the
+context banks and the arbiter to the allocator and tag table in the east.
+The clock trunk runs from the PLL in the south-east corner. The unit of an
+unnamed synthesised gate is taken from the registers around it.
 
 The specification is in `doc/` (*yangtze-psr specification*, *yangtze-psr
 interface*, integration notes and the design review table).
@@ -27,35 +28,39 @@ The design is **not signed off**. Release 1.0 has not been made: no
 `signoff run --release` was run, because misses stand.
 
 The latest layout is pass-7 (RTL and flow 8abf40d, `runs/pass-7.rst`),
-routed with no router violations. On its routed database:
+routed with no router violations, taken through the ECO, final and GDS
+stages of 6bbf41f in run patch-1 (`runs/patch-1.rst`). On it:
 
-- **GDS stage (run gds-1, 1707b8e).** The stream now draws the database's
-  metal where KLayout's DEF reader cut off short wire ends, and adds the M2
-  and M3 patches that the router left out at via-only pads and diagonal
-  line ends. Sign-off's LVS passes (7 of 7), and the deck's 34,982
-  V1.M2.EN.2, 4,390 M3.S.6, 774 M2.S.6 and 35 V1.S.3 markers are gone. Four
-  M4.S.2 markers remain in the 190 windows checked: VIA34 pads 32 nm apart
-  end to end on one track, which need a net routed again.
-- **ECO stage (run eco-1, 5893d97).** Threshold-voltage swaps, which need no
-  routing since the three flavours share one layout, meet setup at SS in
-  every mode at sign-off (from -51.4 ps). Hold misses by 13.3 ps at FF
-  (21 endpoints in func) and 647 pins at SS exceed the slew limit; both
-  need new cells, and the ECO's second detailed route did not converge at
-  this size (2.5 million violations at 30% of its first iteration, 47 GB).
-- **Sign-off run of this session** (`make signoff THREADS=8 FLOW_ECO=0` in a
-  clean checkout at 8abf40d, fast-forwarded to 3326493 before the GDS
-  stage): lock, size, structure, design, equivalence, bench, coverage, mutants,
-  gate-level simulation, RTL, power, crossings, parasitics, corners and grid
-  pass; slack (setup -51.4 ps without the swaps, hold -13.3 ps) and
-  electrical (647 slew pins) are open on their pending rows. Clocks, sdc,
-  placement, macros and LVS pass (clocks failing only on its stale pending
-  row, now removed); IR passes (failing only on its stale pending row, now removed), DRC is
-  open on 4 M4.S.2 markers, and **routing fails** (19 of 24 items, for
-  example 11,141 M3 corner-spacing misses): sign-off notes that no wire
-  has a patch because `extract_parasitics` drops the router's patches, and
-  the ECO and final stages write the database after extracting. The
-  verdict is SIGNOFF FAIL; runs/signoff.csv holds its figures. The stage fix
-  is not yet built.
+- **The database keeps the router's patches (run patch-1, 49d90ea).**
+  Pass-7's detailed route wrote 223,263 patch shapes, and its final
+  database held none: the ECO stage extracted parasitics in the session
+  that then wrote its database, and the extraction drops the patches. The
+  extraction now runs in a session of its own. With the patches kept, the
+  GDS stage's M2 and M3 check finds nothing to add, so the GDS holds the
+  database's metal. Sign-off (`--only` runs on patch-1's database and GDS):
+  **LVS passes** (7 of 7), **DRC passes** (3 of 3 in the 190 windows that
+  the deck draws; the 4 M4.S.2 markers of run gds-1 are gone), and
+  **routing passes** (6 of 6 items; it failed 19 of 24 on pass-7's final
+  database).
+- **Setup is met** at SS in every mode (+3.0 ps) with the ECO stage's
+  threshold-voltage swaps, which need no routing since the three flavours
+  share one layout (run eco-1, 5893d97; the same on patch-1).
+- **Hold misses** by 13.3 ps at FF (21 endpoints in func, 30 in shift and
+  capture) and **647 pins at SS exceed the slew limit**; both need new
+  cells, and so a route of the changed nets. The ECO's second detailed
+  route did not converge on the database without patches (run eco-1), and
+  with the patches kept it stopped twice with DRT-1231, a pin without an
+  access point on a net that the repair had changed (run patch-1).
+- **Pass-7's recorded sign-off run** (`make signoff THREADS=8 FLOW_ECO=0`,
+  a clean checkout at 8abf40d fast-forwarded to 3326493 before the GDS
+  stage; runs/signoff.csv): lock, size, structure, design, equivalence,
+  bench, coverage, mutants, gate-level simulation, RTL, power, crossings,
+  parasitics, corners, grid, sdc, placement, macros and LVS passed; IR
+  and clocks met every item and failed only on pending rows that had gone
+  stale, since removed; slack, electrical and DRC were open; routing failed on the missing
+  patches (19 of 24 items), which run patch-1 mends. The verdict was
+  SIGNOFF FAIL. No whole sign-off run has been made on the flow of
+  6bbf41f yet.
 - Utilisation is 50.29% against 51% to 53% in the locked outline, and clock
   insertion (393.1 ps routed) misses 350 ps in every tree form tried; skew
   is met (77.1 ps).
@@ -69,16 +74,16 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | met at sign-off in every mode after the ECO stage's threshold-voltage swaps (run eco-1); -51.4 ps at sign-off without them | eco-1, 8abf40d with 5893d97; pass-7 sign-off run | met (eco-1) |
-| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, run eco-1) | eco-1, 8abf40d with 5893d97 | open, listed |
-| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off) | pass-7 sign-off run; eco-1 | open, listed |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | met at sign-off in every mode after the ECO stage's threshold-voltage swaps (+3.0 ps, runs eco-1 and patch-1); -51.4 ps at sign-off without them | eco-1, 8abf40d with 5893d97; patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (patch-1) |
+| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, runs eco-1 and patch-1) | eco-1, 8abf40d with 5893d97; patch-1, 8abf40d with 6bbf41f | open, listed |
+| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off) | pass-7 sign-off run; eco-1; patch-1 | open, listed |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
 | Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
 | Utilisation 52% (routed database) | 50.29% (`make targets` on the routed database; 52.19% in pass-2 with 10,852 hold buffers) | pass-7, 8abf40d | missed, listed |
-| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes; the detailed route ends with no violations | pass-2, 86dba76; pass-6, a565e0f | met |
-| DRC and LVS | LVS passes; the deck finds 4 M4.S.2 markers in 190 of 950 windows, and the V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3 markers of pass-6 and pass-7 are gone (GDS stage of 1707b8e) | gds-1, 8abf40d | DRC open, listed; LVS met |
+| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes (6 of 6) on the database that keeps the router's patches; it failed 19 of 24 items on pass-7's final database, whose patches the extraction had dropped | patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (patch-1) |
+| DRC and LVS | sign-off DRC passes (3 of 3, 190 of 950 windows) and LVS passes (7 of 7) on the database that keeps the router's patches, with no metal added by the GDS stage | patch-1, 8abf40d with 6bbf41f | met (patch-1) |
 | SLVT at most 25% of cells | 8.04% routed; 11.4% after the own tree | pass-2, 86dba76; pass-4, eff6873 | met |
 | Static IR drop within 2% (core and PLL rails) | sign-off ir check passes on pass-7's routed database (its pending row failed as stale and is removed) | pass-7 sign-off run, 8abf40d | met |
 | Clock insertion at most 350 ps | 393.1 ps routed for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | pass-7, 8abf40d; pass-2, 86dba76 | missed, listed |
@@ -112,10 +117,10 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. The last landing's CI run took 1,095 s, most of it in coverage, the mutants and global placement |
 | `make signoff` | the flow from a clean checkout to GDS, the whole `signoff run --record`, the hand-off views and their read-back, and the project's own checks: `final_timing`, `scan_sim`, `reset_x`, `targets` and `picture` |
-| `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; `FLOW_ECO=0` passes the routed database on as it is, `1` (the default) makes threshold-voltage swaps that need no routing, and `2` also repairs with new cells and routes again, which did not converge at this size (runs/eco-1.rst). `make gds` writes the DEF's short wire ends as the database holds them and adds the M2 and M3 patches that the router leaves out (runs/gds-1.rst) |
+| `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; the ECO stage extracts the routed database in a session of its own, since the extraction drops the router's patches (runs/patch-1.rst); `FLOW_ECO=0` passes the routed database on as it is, `1` (the default) makes threshold-voltage swaps that need no routing, and `2` also repairs with new cells and routes again, which has not yet worked at this size (runs/eco-1.rst, runs/patch-1.rst). `make gds` writes the DEF's short wire ends as the database holds them, and adds M2 and M3 metal where via-only pads or line ends lack it, of which it found none once the patches were kept (runs/gds-1.rst, runs/patch-1.rst) |
 | `make final_timing` | each mode at SS and FF in a session of its own, on the routed database and its SPEF, as sign-off times it |
 | `make views_check`, `make views_check_bad` | the hand-off views read back against the routed database and the flat netlist, and the same on a broken abstract and model, which must fail |
-| `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png` was made by it |
+| `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png` and `runs/pass_7_units.png` were made by it |
 | `make views` | the hand-off views from the routed database: GDS, LEF abstract, one Liberty model a corner (one session each), netlist, SPEF and SDC |
 | `make scan_sim`, `make scan_sim_bad` | the scan shift simulation of the final netlist through all eight chains, and the same on a copy with a broken link, which must fail |
 | `make reset_x`, `make reset_x_bad` | the four-state reset simulation in Icarus, and the same on a copy with one reset removed, which must fail |
