@@ -324,7 +324,7 @@ clock tree and routing exist. Hold is at the fast corner.
      - 20,311
    * - `patch-1`_
      - 8abf40d, ECO stage 49d90ea, GDS stage 6bbf41f
-     - pass-7's routed database with its patches kept: swaps, final stage, GDS; ``signoff run --only lvs,drc,routing,slack,electrical``; ``FLOW_ECO=2`` stopped twice with DRT-1231
+     - pass-7's routed database with its patches kept: swaps, final stage, GDS; ``signoff run --only lvs,drc,routing,slack,electrical``; ``FLOW_ECO=2`` stopped with DRT-1231 in four tries
      - +3.0
      - 0
      - -13.3 ps func and shift FF (sign-off)

@@ -109,10 +109,33 @@ same point. In the detailed router's source
 (``FlexDRWorker::initNet_term_helper``) the error is raised when none of the
 pin's access points lies inside the box of the routing worker that takes up
 the net, so the new guides of the changed net and the pin's access points
-disagree. This is not resolved: ``FLOW_ECO=2`` stays off, and hold and slew
-stay open. Neither try reached 20% of the first iteration, where the attempt
-on the extracted database (run eco-1) held 1,391,904 violations, so whether
-the route converges with the patches kept is not known.
+disagree. Three more tries ran a copy of the stage outside the repository with
+``repair_design`` and the setup repair left out, so that only hold buffers
+were added (36 hold buffers, 166 nets to route again). The first of them
+was stopped by a memory guard at 10% of the first iteration (0 violations),
+while a sign-off routing check ran beside it; the other two ran alone:
+
+* The first stopped at the same pin at 10% of the first iteration. There no
+  repair had touched the scan-enable nets, so the pin's net was one whose
+  wire was kept, and the error comes from the router's incremental handling
+  of a kept wire, not from the edit.
+* The second also removed the wire of that pin's net, ``net13974`` (the
+  removal found a wire, which confirms the net was unchanged), and went on::
+
+     Completing 20% with 28 violations.
+     elapsed time = 00:10:37, memory = 40797.07 (MB).
+     [ERROR DRT-1231] Pin u_completion.g_slot\[33\].state\[18\]$_DFF_P_/SE does not have access point
+
+  The route with the patches kept held 28 violations at 20% of its first
+  iteration, where the route on the extracted database of run eco-1 held
+  1,391,904. It then stopped on the scan-enable pin of another flop that did
+  not move. The memory, 40.8 GB of the machine's 47, leaves little room.
+
+This is not resolved: ``FLOW_ECO=2`` stays off, and hold and slew stay open.
+Both errors name SE pins of the completion unit's flops on kept scan-enable
+wires. The next try can remove the wires of every scan-enable net ahead of
+the route, or route the changed nets in a scratch session that holds every
+other net as special wiring.
 
 Results
 =======

@@ -49,8 +49,9 @@ stages of 6bbf41f in run patch-1 (`runs/patch-1.rst`). On it:
   capture) and **647 pins at SS exceed the slew limit**; both need new
   cells, and so a route of the changed nets. The ECO's second detailed
   route did not converge on the database without patches (run eco-1), and
-  with the patches kept it stopped twice with DRT-1231, a pin without an
-  access point on a net that the repair had changed (run patch-1).
+  with the patches kept it held 28 violations at 20% of its first iteration
+  but stopped with DRT-1231, a scan-enable pin without an access point on a
+  flop that did not move, in four tries (run patch-1).
 - **Pass-7's recorded sign-off run** (`make signoff THREADS=8 FLOW_ECO=0`,
   a clean checkout at 8abf40d fast-forwarded to 3326493 before the GDS
   stage; runs/signoff.csv): lock, size, structure, design, equivalence,
