@@ -131,11 +131,25 @@ while a sign-off routing check ran beside it; the other two ran alone:
   1,391,904. It then stopped on the scan-enable pin of another flop that did
   not move. The memory, 40.8 GB of the machine's 47, leaves little room.
 
-This is not resolved: ``FLOW_ECO=2`` stays off, and hold and slew stay open.
 Both errors name SE pins of the completion unit's flops on kept scan-enable
-wires. The next try can remove the wires of every scan-enable net ahead of
-the route, or route the changed nets in a scratch session that holds every
-other net as special wiring.
+wires. A fifth try (the same copy of the stage) therefore removed the wires
+of every net that reaches an SE pin, 480 nets, besides the 166 changed ones.
+It passed the point where the others stopped::
+
+   Completing 20% with 2151 violations.
+   elapsed time = 00:11:51, memory = 40608.22 (MB).
+   Completing 30% with 4012 violations.
+   elapsed time = 00:16:42, memory = 40289.64 (MB).
+
+and was then killed by the kernel's out-of-memory handler at 41.8 GB, while
+a CI run of the project (``.ci/run`` in a clone of its own) ran beside it.
+No DRT-1231 came up to 30% of the first iteration.
+
+This is not resolved: ``FLOW_ECO=2`` stays off, and hold and slew stay open.
+The next step is the fifth try's removal of the scan-enable wires in the
+stage itself, run alone on the machine; the route needs about 41 GB of its
+47. The other way is to route the changed nets in a scratch session that
+holds every other net as special wiring.
 
 Results
 =======

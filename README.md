@@ -51,7 +51,9 @@ stages of 6bbf41f in run patch-1 (`runs/patch-1.rst`). On it:
   route did not converge on the database without patches (run eco-1), and
   with the patches kept it held 28 violations at 20% of its first iteration
   but stopped with DRT-1231, a scan-enable pin without an access point on a
-  flop that did not move, in four tries (run patch-1).
+  flop that did not move, in four tries; with every scan-enable net's wire
+  removed as well it passed that point (4,012 violations at 30%) before
+  running out of memory beside a CI run (run patch-1).
 - **Pass-7's recorded sign-off run** (`make signoff THREADS=8 FLOW_ECO=0`,
   a clean checkout at 8abf40d fast-forwarded to 3326493 before the GDS
   stage; runs/signoff.csv): lock, size, structure, design, equivalence,
