@@ -89,9 +89,20 @@ $(OUT)/drt.odb: $(OUT)/grt.odb flow/drt.tcl
 eco: $(OUT)/eco.odb
 # The routed database's parasitics come from a session of its own (flow/extract.tcl), since the
 # extraction drops the router's patches from the database that it reads.
-$(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl
+# With FLOW_ECO=2 the changed nets are routed in a scratch session from the DEF, in which every other
+# net is held as special wiring, and their new wiring is spliced into the DEF that the database is
+# read from (flow/eco_def.py).
+ECO_ROUTE := flow/eco_def.py flow/eco_route.tcl flow/eco_db.tcl
+$(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl $(ECO_ROUTE)
 	$(FLOW_ENV) FLOW_DB=$(OUT)/drt.odb FLOW_SPEF=$(OUT)/eco_routed.spef $(OPENROAD) -log $(OUT)/eco_extract.log flow/extract.tcl
+	rm -f $(OUT)/eco_grt.def
 	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+	if [ "$(FLOW_ECO)" = 2 ] && [ -f $(OUT)/eco_grt.def ]; then \
+	  python3 flow/eco_def.py hold $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(OUT)/eco_grt.def $(OUT)/eco_hold.def && \
+	  $(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco_route.log flow/eco_route.tcl && \
+	  python3 flow/eco_def.py splice $(OUT)/eco_grt.def $(OUT)/eco_routed_nets.def $(OUT)/eco.def && \
+	  $(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco_db.log flow/eco_db.tcl; \
+	fi
 
 final: $(OUT)/final.odb
 $(OUT)/final.odb: $(OUT)/eco.odb flow/final.tcl

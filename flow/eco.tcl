@@ -175,9 +175,9 @@ for {set round 0} {$round < 12} {incr round} {
 puts "eco: $swapped_up cells to SLVT for setup, $swapped_down cells to a slower flavour for hold"
 eco_figures swapped
 
-# FLOW_ECO=1 ends here: the swaps need no routing. FLOW_ECO=2 goes on to repair with new cells and
-# a second detailed route. On pass-7 (95,756 cells) that route held 2,517,902 violations at 30% of
-# its first iteration and reached 47 GB, the machine's memory, so it was stopped.
+# FLOW_ECO=1 ends here: the swaps need no routing. FLOW_ECO=2 goes on to repair with new cells, and
+# the changed nets are routed in a scratch session that holds every other net as it is
+# (flow/eco_route.tcl).
 if {$::env(FLOW_ECO) < 2} {
   write_db $out/eco.odb
   exit
@@ -250,18 +250,38 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "eco: $changed nets to route again"
+
+# Every scan-enable net is routed again as well. Routed on the database itself with their wires kept,
+# the router stopped with DRT-1231 on the SE pins of flops that had not moved, on nets that no edit
+# had touched (run patch-1).
+set scan_enable_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      odb::dbWire_destroy [$net getWire]
+      incr scan_enable_nets
+      break
+    }
+  }
+}
+puts "eco: $scan_enable_nets scan-enable nets to route again"
+
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 global_connect
+write_db $out/eco_grt.odb
+write_def $out/eco_grt.def
 
-set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -drc_report_iter_step 10
-
-# antennas of the new wires
-set passes 0
-while {[check_antennas -report_file $out/eco_antennas.txt] && $passes < 3} {
-  repair_antennas
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -drc_report_iter_step 10
-  incr passes
+# what the DEF does not carry: locked cells (DEF has FIXED only) and dont-touch flags
+set channel [open $out/eco_attributes.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    puts $channel "locked [$inst getName]"
+  }
+  if {[$inst isDoNotTouch]} {
+    puts $channel "dont_touch [$inst getName]"
+  }
 }
-
-write_db $out/eco.odb
+close $channel

@@ -332,6 +332,16 @@ clock tree and routing exist. Hold is at the fast corner.
      - deck passes (190 of 950 windows); lvs and routing pass
      - 20,311
 
+   * - `eco-2`_
+     - 8abf40d, ECO stage of this run's commit
+     - pass-7's routed database: swaps, repair with 226 buffers and 84 hold buffers, changed nets routed in a scratch session with every other net held; three routes killed for memory beside the sign-off run, the furthest at 40% of the first iteration (3,981 violations, 23 GB)
+     - +3.0 (flow, before the route)
+     - n/a
+     - +5.0 ps (flow estimate before the route)
+     - 0 (993 nets)
+     - not reached
+     - n/a
+
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
 .. _place-b: place-b.rst
@@ -353,3 +363,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _gds-1: gds-1.rst
 .. _eco-1: eco-1.rst
 .. _patch-1: patch-1.rst
+.. _eco-2: eco-2.rst
