@@ -333,7 +333,7 @@ clock tree and routing exist. Hold is at the fast corner.
      - 20,311
 
    * - `eco-2`_
-     - 8abf40d, ECO stage of this run's commit
+     - 8abf40d, ECO stage 6e93267
      - pass-7's routed database: swaps, repair with 226 buffers and 84 hold buffers, changed nets routed in a scratch session with every other net held; three routes killed for memory beside the sign-off run, the furthest at 40% of the first iteration (3,981 violations, 23 GB)
      - +3.0 (flow, before the route)
      - n/a
@@ -341,6 +341,16 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 (993 nets)
      - not reached
      - n/a
+
+   * - `signoff-2`_
+     - 8abf40d, flow 434a39f
+     - whole ``make signoff`` (``FLOW_ECO=1``) from a clone whose build held pass-7's stages to the detailed route: SIGNOFF OPEN, 26 checks pass, slack and electrical open on their pending rows; targets miss utilisation and clock insertion
+     - +3.0
+     - 0
+     - -13.3 ps func and shift FF (sign-off)
+     - 0
+     - deck passes (190 of 950 windows); lvs and routing pass
+     - 19,934
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -364,3 +374,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _eco-1: eco-1.rst
 .. _patch-1: patch-1.rst
 .. _eco-2: eco-2.rst
+.. _signoff-2: signoff-2.rst

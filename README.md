@@ -27,46 +27,34 @@ interface*, integration notes and the design review table).
 The design is **not signed off**. Release 1.0 has not been made: no
 `signoff run --release` was run, because misses stand.
 
-The latest layout is pass-7 (RTL and flow 8abf40d, `runs/pass-7.rst`),
-routed with no router violations, taken through the ECO, final and GDS
-stages of 6bbf41f in run patch-1 (`runs/patch-1.rst`). On it:
+The latest whole sign-off run is signoff-2 (`runs/signoff-2.rst`):
+`make signoff THREADS=8 FLOW_ECO=1` at 434a39f, on pass-7's layout (RTL and
+flow to the detailed route 8abf40d, `runs/pass-7.rst`). Its verdict is
+**SIGNOFF OPEN**: 26 checks pass, among them routing, DRC (190 of 950
+windows), LVS, IR, clocks, crossings, equivalence, the bench, coverage and
+mutants, and only slack and electrical are open, each on its pending row.
+The project's own checks pass except two targets (`runs/signoff.csv` is
+this run's record). What is open:
 
-- **The database keeps the router's patches (run patch-1, 49d90ea).**
-  Pass-7's detailed route wrote 223,263 patch shapes, and its final
-  database held none: the ECO stage extracted parasitics in the session
-  that then wrote its database, and the extraction drops the patches. The
-  extraction now runs in a session of its own. With the patches kept, the
-  GDS stage's M2 and M3 check finds nothing to add, so the GDS holds the
-  database's metal. Sign-off (`--only` runs on patch-1's database and GDS):
-  **LVS passes** (7 of 7), **DRC passes** (3 of 3 in the 190 windows that
-  the deck draws; the 4 M4.S.2 markers of run gds-1 are gone), and
-  **routing passes** (6 of 6 items; it failed 19 of 24 on pass-7's final
-  database).
-- **Setup is met** at SS in every mode (+3.0 ps) with the ECO stage's
-  threshold-voltage swaps, which need no routing since the three flavours
-  share one layout (run eco-1, 5893d97; the same on patch-1).
 - **Hold misses** by 13.3 ps at FF (21 endpoints in func, 30 in shift and
-  capture) and **647 pins at SS exceed the slew limit**; both need new
-  cells, and so a route of the changed nets. The ECO's second detailed
-  route did not converge on the database without patches (run eco-1), and
-  with the patches kept it held 28 violations at 20% of its first iteration
-  but stopped with DRT-1231, a scan-enable pin without an access point on a
-  flop that did not move, in four tries; with every scan-enable net's wire
-  removed as well it passed that point (4,012 violations at 30%) before
-  running out of memory beside a CI run (run patch-1).
-- **Pass-7's recorded sign-off run** (`make signoff THREADS=8 FLOW_ECO=0`,
-  a clean checkout at 8abf40d fast-forwarded to 3326493 before the GDS
-  stage; runs/signoff.csv): lock, size, structure, design, equivalence,
-  bench, coverage, mutants, gate-level simulation, RTL, power, crossings,
-  parasitics, corners, grid, sdc, placement, macros and LVS passed; IR
-  and clocks met every item and failed only on pending rows that had gone
-  stale, since removed; slack, electrical and DRC were open; routing failed on the missing
-  patches (19 of 24 items), which run patch-1 mends. The verdict was
-  SIGNOFF FAIL. No whole sign-off run has been made on the flow of
-  6bbf41f yet.
-- Utilisation is 50.29% against 51% to 53% in the locked outline, and clock
-  insertion (393.1 ps routed) misses 350 ps in every tree form tried; skew
-  is met (77.1 ps).
+  capture) and by 0.26 ps at TT at `scan_in[0]`, and **647 pins at SS
+  exceed the slew limit** (long scan-enable and select nets). Both need new
+  cells, and so a route of the changed nets. The ECO's route on the routed
+  database needed about 40 GB and stopped with DRT-1231 (runs eco-1 and
+  patch-1). Since 6e93267 `FLOW_ECO=2` routes only the changed nets, in a
+  scratch session that holds every other net as special wiring. It needs
+  about 23 GB, and it passed its first iteration without DRT-1231. It has
+  not yet run to its end: run eco-2 is in progress beside this session's
+  sign-off run, and earlier tries were killed for memory.
+- **Utilisation** is 50.29% against 51% to 53% in the locked outline.
+- **Clock insertion** is 393.1 ps routed against 350 ps in every tree form
+  tried. Skew is met (77.1 ps).
+
+Setup is met at SS in every mode (+3.0 ps) with the ECO stage's
+threshold-voltage swaps, which need no routing since the three flavours
+share one layout (run eco-1). The database keeps the router's patches,
+because the ECO stage extracts in a session of its own (run patch-1), so
+the GDS holds the database's own metal.
 
 The RTL was frozen at b4006fb and has changed three times since, each time with the
 sign-off report named in the commit: the completion unit's turn-slot read is
@@ -77,23 +65,23 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | met at sign-off in every mode after the ECO stage's threshold-voltage swaps (+3.0 ps, runs eco-1 and patch-1); -51.4 ps at sign-off without them | eco-1, 8abf40d with 5893d97; patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (patch-1) |
-| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, runs eco-1 and patch-1) | eco-1, 8abf40d with 5893d97; patch-1, 8abf40d with 6bbf41f | open, listed |
-| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off) | pass-7 sign-off run; eco-1; patch-1 | open, listed |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | met at sign-off in every mode after the ECO stage's threshold-voltage swaps (+3.0 ps, runs eco-1 and patch-1); -51.4 ps at sign-off without them | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97; pass-7 sign-off run | met (signoff-2) |
+| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, runs eco-1, patch-1 and signoff-2) | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97 | open, listed |
+| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off) | signoff-2, 8abf40d with flow 434a39f; eco-1; patch-1 | open, listed |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
 | Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
-| Utilisation 52% (routed database) | 50.29% (`make targets` on the routed database; 52.19% in pass-2 with 10,852 hold buffers) | pass-7, 8abf40d | missed, listed |
-| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes (6 of 6) on the database that keeps the router's patches; it failed 19 of 24 items on pass-7's final database, whose patches the extraction had dropped | patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (patch-1) |
-| DRC and LVS | sign-off DRC passes (3 of 3, 190 of 950 windows) and LVS passes (7 of 7) on the database that keeps the router's patches, with no metal added by the GDS stage | patch-1, 8abf40d with 6bbf41f | met (patch-1) |
-| SLVT at most 25% of cells | 8.04% routed; 11.4% after the own tree | pass-2, 86dba76; pass-4, eff6873 | met |
-| Static IR drop within 2% (core and PLL rails) | sign-off ir check passes on pass-7's routed database (its pending row failed as stale and is removed) | pass-7 sign-off run, 8abf40d | met |
-| Clock insertion at most 350 ps | 393.1 ps routed for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | pass-7, 8abf40d; pass-2, 86dba76 | missed, listed |
-| Clock skew at most 80 ps | 77.1 ps over 30,321 register and SRAM clock pins, routed (`make targets`, extracted SPEF) | pass-7, 8abf40d | met |
-| Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18 on run eco-1; on pass-7 it fails only on its stale pending row) | pass-7 sign-off run and eco-1, 8abf40d | met |
-| Scan: eight chains within one flop | 3,648 and 3,647 flops, 29,182 in all; `make scan_sim` passes on the final netlist | pass-2, 86dba76 | met |
-| No control output unknown after reset | `make reset_x` passes | pass-2, 86dba76 | met |
+| Utilisation 52% (routed database) | 50.29% (`make targets` on the routed database; 52.19% in pass-2 with 10,852 hold buffers) | signoff-2, 8abf40d with flow 434a39f; pass-7, 8abf40d | missed, listed |
+| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes (6 of 6) on the database that keeps the router's patches; it failed 19 of 24 items on pass-7's final database, whose patches the extraction had dropped | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (signoff-2) |
+| DRC and LVS | sign-off DRC passes (3 of 3, 190 of 950 windows) and LVS passes (7 of 7) on the database that keeps the router's patches, with no metal added by the GDS stage | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f | met (signoff-2) |
+| SLVT at most 25% of cells | 11.04% routed with the ECO stage's swaps | signoff-2, 8abf40d with flow 434a39f | met |
+| Static IR drop within 2% (core and PLL rails) | sign-off ir check passes (3 of 3) on pass-7's routed database | signoff-2, 8abf40d with flow 434a39f; pass-7 sign-off run, 8abf40d | met |
+| Clock insertion at most 350 ps | 393.1 ps routed for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | signoff-2, 8abf40d with flow 434a39f; pass-7, 8abf40d; pass-2, 86dba76 | missed, listed |
+| Clock skew at most 80 ps | 77.1 ps over 30,321 register and SRAM clock pins, routed (`make targets`, extracted SPEF) | signoff-2, 8abf40d with flow 434a39f; pass-7, 8abf40d | met |
+| Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18) | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d | met |
+| Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes on the final netlist | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
+| No control output unknown after reset | `make reset_x` passes | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
 | 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench) | bench-range, 744fd89 | met in simulation |
 | Coverage 90% of lines and branches | coverage passes in sign-off | pass-6, a565e0f | met |
 | Mutants (85% over all modules, 70% in control logic) | 27 of 30 and 18 of 20 (runs/mutants.rst); sign-off mutants check passes | pass-6, a565e0f | met |
@@ -101,7 +89,7 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 | Pool stress run, every stream progressing | passes at 512, 1,024 and 1,536 tags | bench-range, 744fd89 | met in simulation |
 | Size about 48,000 cells (locked 96,000) | 95,003 after synthesis, 107,538 routed | pass-6, a565e0f | over the estimate; the synthesised count is inside the locked size |
 | Bench at `NUM_TAGS` = 512 and 1,536 (`make bench_512`, `make bench_1536`) | all 11 runs pass at 512, 1,024 and 1,536; 25.89 GB/s at 512 tags, at the turn-slot bound of 25.9 GB/s | bench-range, 744fd89 | met |
-| Hand-off views read back | 40 checks pass; models within 0.05 ps of the flat design | views-1, eff6873 | met on pass-2 |
+| Hand-off views read back | 40 of 40 checks pass, every model figure within 2.0 ps of the flat routed design (`make views_check`); within 0.05 ps on pass-2 | signoff-2, 8abf40d with flow 434a39f; views-1, eff6873 | met (signoff-2) |
 
 Every slack is an estimate: the fakeram macros have typical views only. The
 runs are recorded in `runs/`.
