@@ -19,6 +19,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # Repair on global route parasitics, slow corner for setup and fast for hold. FLOW_GRT_REPAIR=0 leaves
 # it out; its repair_design runs on one thread for about 20 minutes at this size.
 if {![info exists ::env(FLOW_GRT_REPAIR)] || $::env(FLOW_GRT_REPAIR)} {
+  # Slew and setup are repaired with the capacitance of a wire between two neighbours at minimum
+  # spacing, as the extraction rules give it (0.267 fF/um on M6 against the platform's 0.176). With
+  # the platform's figures, pass-7 left 16 pins over the slew limit here and 1,015 after the route,
+  # and lost 57 ps of setup to the routed wires. Hold is repaired on the platform's figures, which
+  # do not flatter a hold path.
+  foreach {layer resistance capacitance} {
+    M2 4.62311E-02 1.84542E-01
+    M3 3.63251E-02 1.53955E-01
+    M4 2.03083E-02 1.89434E-01
+    M5 1.93005E-02 1.71593E-01
+    M6 1.18619E-02 1.76146E-01
+    M7 1.25311E-02 1.47030E-01
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.5 * $capacitance}]
+  }
   estimate_parasitics -global_routing
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
@@ -27,8 +42,11 @@ if {![info exists ::env(FLOW_GRT_REPAIR)] || $::env(FLOW_GRT_REPAIR)} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 100
+  # The routed database of pass-7 read hold 21 ps worse at FF than its global route did.
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
   unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-  repair_timing -hold -hold_margin 10 -max_utilization 70
+  repair_timing -hold -hold_margin 30 -max_utilization 70
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
