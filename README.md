@@ -44,8 +44,9 @@ this run's record). What is open:
   patch-1). Since 6e93267 `FLOW_ECO=2` routes only the changed nets, in a
   scratch session that holds every other net as special wiring. It needs
   about 23 GB, and it passed its first iteration without DRT-1231. It has
-  not yet run to its end: run eco-2 is in progress beside this session's
-  sign-off run, and earlier tries were killed for memory.
+  not yet run to its end: the three routes of run eco-2 were killed for
+  memory beside the sign-off run, the furthest at 40% of the first
+  iteration.
 - **Utilisation** is 50.29% against 51% to 53% in the locked outline.
 - **Clock insertion** is 393.1 ps routed against 350 ps in every tree form
   tried. Skew is met (77.1 ps).
@@ -106,7 +107,7 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. `.ci/run` in a clean clone at ca2d504 passed in 2,961 s with a detailed route running beside it, most of it in the bench, coverage, the mutants and global placement |
+| `make ci` | the test command (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. `.ci/run` with an empty `HOME` in a clean clone at 0bed5f5 passed in 1,346 s at `THREADS=6`, beside the flow's tree and global-route stages at 8 threads, most of it in the bench, coverage, the mutants and global placement |
 | `make signoff` | the flow from a clean checkout to GDS, the whole `signoff run --record`, the hand-off views and their read-back, and the project's own checks: `final_timing`, `scan_sim`, `reset_x`, `targets` and `picture` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; the ECO stage extracts the routed database in a session of its own, since the extraction drops the router's patches (runs/patch-1.rst); `FLOW_ECO=0` passes the routed database on as it is, `1` (the default) makes threshold-voltage swaps that need no routing, and `2` also repairs with new cells and routes the changed nets in a scratch session from the DEF that holds every other net as special wiring (`flow/eco_def.py`), which has not yet run to its end: it needs about 23 GB and was killed for memory beside a sign-off run (runs/eco-1.rst, runs/patch-1.rst, runs/eco-2.rst). `make gds` writes the DEF's short wire ends as the database holds them, and adds M2 and M3 metal where via-only pads or line ends lack it, of which it found none once the patches were kept (runs/gds-1.rst, runs/patch-1.rst) |
 | `make final_timing` | each mode at SS and FF in a session of its own, on the routed database and its SPEF, as sign-off times it |
