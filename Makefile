@@ -18,7 +18,7 @@ FLOW_ECO ?= 1
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(OUT) FLOW_LIBS=$(OUT)/lib DESIGN_JSON=$(DESIGN_JSON) FLOW_THREADS=$(THREADS) \
   FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) FLOW_GRT_REPAIR=$(FLOW_GRT_REPAIR) FLOW_ECO=$(FLOW_ECO)
 
-.PHONY: all synth floorplan scan pdn gplace stitch place cts post_cts grt drt eco final gds bumps check check_bad early ci libs bench_1536 reset_x reset_x_bad views targets targets_bad scan_sim scan_sim_bad signoff clean_flow final_timing
+.PHONY: all synth floorplan scan pdn gplace stitch place cts post_cts grt_setup grt_hold grt drt eco final gds bumps check check_bad early ci libs bench_1536 reset_x reset_x_bad views targets targets_bad scan_sim scan_sim_bad signoff clean_flow final_timing
 
 all: gds
 
@@ -78,7 +78,17 @@ post_cts: $(OUT)/post_cts.odb
 $(OUT)/post_cts.odb: $(OUT)/cts.odb flow/post_cts.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/post_cts.log flow/post_cts.tcl
 
-$(OUT)/grt.odb: $(OUT)/post_cts.odb flow/grt.tcl
+# global route in three stages: slew and setup repair, hold repair, then slew again with the antennas
+# and the guides, each saved as a database
+grt_setup: $(OUT)/grt_setup.odb
+$(OUT)/grt_setup.odb: $(OUT)/post_cts.odb flow/grt_setup.tcl flow/coupled_rc.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/grt_setup.log flow/grt_setup.tcl
+
+grt_hold: $(OUT)/grt_hold.odb
+$(OUT)/grt_hold.odb: $(OUT)/grt_setup.odb flow/grt_hold.tcl flow/coupled_rc.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/grt_hold.log flow/grt_hold.tcl
+
+$(OUT)/grt.odb: $(OUT)/grt_hold.odb flow/grt.tcl flow/coupled_rc.tcl
 	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/grt.log flow/grt.tcl
 
 drt: $(OUT)/drt.odb

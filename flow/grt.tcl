@@ -1,55 +1,34 @@
 source flow/corners.tcl
-read_db $out/post_cts.odb
+read_db $out/grt_hold.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 source flow/flow_sdc.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(FLOW_THREADS)
 
-# Signal routing on M2 to M7, clocks on M6 and M7, a quarter of each layer kept for the detailed router.
-# Within M4 to M7 the router put the trunk on M4 and M5, and the latest register came 98 ps later (clock-3).
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M6-M7
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# cells repair may not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-# Repair on global route parasitics, slow corner for setup and fast for hold. FLOW_GRT_REPAIR=0 leaves
-# it out; its repair_design runs on one thread for about 20 minutes at this size.
+# Slew once more after the hold repair, with the coupled capacitance. The hold cells lengthen nets that
+# repair_design had already mended: after grt_hold.tcl 22 pins were over the limit on the platform's
+# figures and 237 with the coupled capacitance, the worst the staging unit's write data into its SRAMs
+# (BUFx2 drivers of u_staging.bank_wdata, fan-out 2, 610 ps). Setup and hold are repaired again on
+# the same figures where the larger drivers moved them.
 if {![info exists ::env(FLOW_GRT_REPAIR)] || $::env(FLOW_GRT_REPAIR)} {
-  # Slew and setup are repaired with the capacitance of a wire between two neighbours at minimum
-  # spacing, as the extraction rules give it (0.267 fF/um on M6 against the platform's 0.176). With
-  # the platform's figures, pass-7 left 16 pins over the slew limit here and 1,015 after the route,
-  # and lost 57 ps of setup to the routed wires. Hold is repaired on the platform's figures, which
-  # do not flatter a hold path.
-  foreach {layer resistance capacitance} {
-    M2 4.62311E-02 1.84542E-01
-    M3 3.63251E-02 1.53955E-01
-    M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01
-    M6 1.18619E-02 1.76146E-01
-    M7 1.25311E-02 1.47030E-01
-  } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.5 * $capacitance}]
-  }
+  source flow/coupled_rc.tcl
   estimate_parasitics -global_routing
   repair_design -slew_margin 10 -cap_margin 10
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
-
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 100
-  # The routed database of pass-7 read hold 21 ps worse at FF than its global route did.
-  source $platform/setRC.tcl
-  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -max_utilization 70
   unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-  repair_timing -hold -hold_margin 30 -max_utilization 70
+  repair_timing -hold -hold_margin 15 -max_utilization 70
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_slew.rpt
+  source $platform/setRC.tcl
 }
 
 # antenna diodes where the global route leaves long wires on thin layers
@@ -67,3 +46,9 @@ source flow/report.tcl
 report_clock_skew -digits 1 > $out/grt_skew.txt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# the same figures with the coupled capacitance, which the routed database is expected to approach
+source flow/coupled_rc.tcl
+estimate_parasitics -global_routing
+puts [format "grt coupled: setup wns %.1f ps, hold wns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/grt_electrical_coupled.txt
