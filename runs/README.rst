@@ -352,6 +352,16 @@ clock tree and routing exist. Hold is at the fast corner.
      - deck passes (190 of 950 windows); lvs and routing pass
      - 19,934
 
+   * - `pass-8`_ grt
+     - 8abf40d, flow 05d645c
+     - global route; slew and setup repaired on the coupled capacitance, hold in three passes (15 ps, 20 ps off the scan-in pins, 15 ps coupled)
+     - +43.7 (+2.7 coupled)
+     - 0
+     - +12.7 ps (+15.4 ps coupled)
+     - 0
+     - not run
+     - 21,062
+
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
 .. _place-b: place-b.rst
@@ -375,3 +385,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _patch-1: patch-1.rst
 .. _eco-2: eco-2.rst
 .. _signoff-2: signoff-2.rst
+.. _pass-8: pass-8.rst

@@ -1,0 +1,136 @@
+==========================================================
+pass-8: global route repaired on the coupled capacitance
+==========================================================
+
+Pass-8 is ``make grt_setup``, ``make grt`` (8 threads) and ``make drt
+THREADS=12`` in /work/main from an empty build folder, on pass-7's RTL
+(8abf40d) with the global-route stages of 05d645c. Synthesis, placement and
+the clock tree are pass-7's and gave the same figures. Slack before the
+route is at SS for setup and FF for hold on global-route parasitics and the
+typical-only fakeram views, so it is an estimate.
+
+Change from pass-7
+==================
+
+Pass-7 repaired at global route on the platform's layer RC and read, at
+global route and then on its routed and extracted database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - pass-7 global route
+     - pass-7 routed
+   * - Setup WNS at SS
+     - +5.7 ps
+     - -51.4 ps
+   * - Hold WNS at FF
+     - +6.7 ps
+     - -14.6 ps
+   * - Pins over the slew limit
+     - 16
+     - 1,015
+
+The platform's layer capacitance is about two thirds of what the extraction
+rules give a wire between two neighbours at minimum spacing (0.176 against
+0.267 fF/um on M6), so the repair saw short wires. The global route is now
+three stages, each saved as a database:
+
+``grt_setup``
+   global route; slew and capacitance repair and setup repair (5 ps margin)
+   with the platform's capacitance times 1.5 (``flow/coupled_rc.tcl``, the
+   coupled figures below).
+
+``grt_hold``
+   hold repair at FF in three passes: 15 ps margin on the platform's
+   figures; 20 ps with the scan-in pins set aside for that pass only, by a
+   hold false path that the script removes before it writes the database;
+   15 ps on the coupled figures; then setup repair on the coupled figures.
+
+``grt``
+   slew, setup and hold once more on the coupled figures, antennas, guides.
+
+The margins come from the hold slack at FF on post_cts's global route
+(``scripts/hold_rc.tcl``, run by hand on post_cts.odb), counted below
+each figure:
+
+.. code-block:: text
+
+   platform: hold slack below 10 ps:   1140 scan-in pins,    822 other endpoints
+   platform: hold slack below 15 ps:   2435 scan-in pins,   1188 other endpoints
+   platform: hold slack below 20 ps:  21273 scan-in pins,   1790 other endpoints
+   platform: hold slack below 30 ps:  28802 scan-in pins,   3793 other endpoints
+   coupled:  hold slack below 10 ps:    806 scan-in pins,    842 other endpoints
+   endpoints at or over 10 ps on the platform's RC and below 10 ps with coupled capacitance: 129
+
+Direct scan links sit at 15 to 20 ps, so a uniform margin over 15 ps
+buffers nearly every link: a first form of the stage with a uniform 30 ps
+margin found 32,959 endpoints with hold violations and was stopped. The
+coupled capacitance makes most hold paths slower and so safer, but at 129
+endpoints it takes more from the capture clock than from the data; the
+third pass is for those (its worst, ``reg_rdata[4]``, stood at +1.7 ps on
+the coupled figures after the first two passes).
+
+The ``grt_hold`` database of this run was written by a first form of the
+stage that was not committed: the same script as ``grt_hold.tcl`` followed
+by the antenna repair (0 net and 0 pin violations, no cell added) and a
+placement check. ``make grt`` then ran 05d645c's ``grt.tcl`` on it.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Note
+   * - synth
+     - n/a
+     - n/a
+     - 95,756 cells, as pass-7
+   * - place
+     - +10.1 ps
+     - not timed
+     - 48.6% utilisation, 7.2% SLVT, as pass-7
+   * - post_cts
+     - +2.8 ps
+     - not reported
+     - 1,693 hold cells; 49.9% utilisation, 11.2% SLVT, as pass-7
+   * - grt_setup
+     - -273.0 ps coupled before repair, +5.0 ps coupled after
+     - not repaired
+     - 1,236 slew and 55 capacitance violations on the coupled figures,
+       2,508 buffers in 1,217 nets and 402 cells resized; setup repair at
+       1,152 endpoints, 164 buffers, 507 cells resized
+   * - grt_hold
+     - +44.7 ps platform, -1.8 ps coupled
+     - +13.3 ps platform, +11.8 ps coupled
+     - 2,565, 844 and 144 hold cells in the three passes; 22 slew pins on
+       the platform's figures and 237 on the coupled ones, the worst the
+       staging write data into its SRAMs (``u_staging.bank_wdata``, BUFx2
+       drivers of fan-out 2, 610 ps); 51.0% utilisation
+   * - grt
+     - +43.7 ps platform, +2.7 ps coupled
+     - +12.7 ps platform, +15.4 ps coupled
+     - 165 slew violations repaired with 344 buffers in 162 nets and 93
+       resized cells, 20 setup endpoints, 55 hold cells; 0 slew pins on the
+       platform's figures and 8 on the coupled ones (worst 383 ps); no
+       overflow, 22.26% of M2 to M7 used, 1.65 m of wire; 0 antenna
+       violations; 51.1% utilisation, 10.8% SLVT, every port buffered
+
+Against pass-7's global route, the platform-figure setup margin grew from
+5.7 to 43.7 ps, which covers the 57 ps that pass-7 lost to its route less
+about 13 ps; the coupled figures, which assume a neighbour at minimum
+spacing on both sides of every wire, are the pessimistic bound. Pass-8 has
+3,608 hold cells at global route besides the tree stage's 1,693 (pass-7:
+1,681), and utilisation rose from 50.3% to 51.1%.
+
+Detailed route
+==============
+
+``make drt THREADS=12`` started on this global route at 07:42. Its
+figures follow when it ends.

@@ -51,6 +51,16 @@ this run's record). What is open:
 - **Clock insertion** is 393.1 ps routed against 350 ps in every tree form
   tried. Skew is met (77.1 ps).
 
+Pass-8 (`runs/pass-8.rst`, flow 05d645c on the same RTL) aims at the hold
+and slew misses before the route: the global route now repairs slew and
+setup with the coupled wire capacitance of the extraction rules, and hold
+at FF in three passes with 15 to 20 ps margins. At global route it reads
+setup +43.7 ps and hold +12.7 ps on the platform's wire figures (+2.7 ps
+and +15.4 ps on the coupled ones), no pin over the slew limit on the
+platform's figures (8 on the coupled ones) and 51.1% utilisation. Its
+detailed route is the next measurement; no sign-off run has been made on
+it, so every figure in the table below is still signoff-2's.
+
 Setup is met at SS in every mode (+3.0 ps) with the ECO stage's
 threshold-voltage swaps, which need no routing since the three flavours
 share one layout (run eco-1). The database keeps the router's patches,
