@@ -2,8 +2,8 @@
 pass-8: global route repaired on the coupled capacitance
 ==========================================================
 
-Pass-8 is ``make grt_setup``, ``make grt`` (8 threads) and ``make drt
-THREADS=12`` in /work/main from an empty build folder, on pass-7's RTL
+Pass-8 is ``make grt_setup``, ``make grt`` (8 threads), ``make drt
+THREADS=12`` and ``make eco final gds THREADS=12`` from an empty build folder, on pass-7's RTL
 (8abf40d) with the global-route stages of 05d645c. Synthesis, placement and
 the clock tree are pass-7's and gave the same figures. Slack before the
 route is at SS for setup and FF for hold on global-route parasitics and the
@@ -132,5 +132,79 @@ spacing on both sides of every wire, are the pessimistic bound. Pass-8 has
 Detailed route
 ==============
 
-``make drt THREADS=12`` started on this global route at 07:42. Its
-figures follow when it ends.
+``make drt THREADS=12`` ran from 07:42 to 09:01 with nothing else on the
+machine: pin access, track assignment and eight iterations (64,874, 13,209,
+11,467, 554, 43, 12, 11, 0 violations), 1 h 14 min for the iterations,
+peak 40.2 GB. No antenna violation was left, and no pin had to move onto a
+track. 1.40 m of wire, 1,645,056 vias. Pass-7's iterations had taken about
+an hour each at 10 threads; these took 17 to 21 minutes.
+
+Routed database
+===============
+
+``make eco final gds THREADS=12`` (``FLOW_ECO=1``: threshold-voltage swaps
+only) then extracted the routed database in a session of its own and timed
+it on its SPEF::
+
+   eco routed: setup wns 27.1 ps, hold wns -6.5 ps, 331 slew and 0 capacitance violations
+   eco: 0 cells to SLVT for setup, 6 cells to a slower flavour for hold
+   eco swapped: setup wns 27.1 ps, hold wns -6.5 ps, 331 slew and 0 capacitance violations
+
+The final stage's report (``final_report.txt``)::
+
+   cells 112582 and 12944 taps, cell area 21062 um2, macro area 25652 um2, core 91403 um2, utilisation 51.1%
+   setup wns 27.1 ps, tns 0 ps
+   0 ports without a buffer
+   worst slack min -6.5
+   tns min -9.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (flow, extracted)
+     - pass-7 routed
+     - pass-8 global route (coupled)
+     - pass-8 routed
+   * - Setup WNS at SS
+     - -51.4 ps
+     - +2.7 ps
+     - +27.1 ps
+   * - Hold WNS at FF
+     - -14.6 ps
+     - +15.4 ps
+     - -6.5 ps, TNS -9.2 ps
+   * - Pins over the slew limit
+     - 1,015
+     - 8
+     - 331
+   * - Utilisation
+     - 50.29%
+     - 51.1%
+     - 51.11%
+
+Setup is met on the routed database without any swap, and the coupled
+figures were the pessimistic bound that the section above expected. Hold
+and slew are closer but still open. Of the 331 slew pins, 322 are
+scan-enable inputs: 165 on the completion unit's ``turn`` flops and 107 on
+its ``state`` flops (worst ``u_completion.g_slot[56].turn[2]`` SE, 372.7 ps
+against 320 ps), 30 on ``u_staging.rsp_data_q`` and the rest on the staging
+skid data, the request builder's deficits and two clock-gate clones. The
+coupled figures at global route had left 8 pins over the limit, none of
+them on a scan-enable net, so the routed scan-enable nets of the completion
+slots carry more than a neighbour at minimum spacing on each side accounts
+for; the cause (detours in the slot array, or the fast corner's pin
+capacitance) was not examined in this run.
+
+``make targets`` on the final database and its SPEF::
+
+   PASS utilisation: 51.11% (46714 of 91403 um2 core), 51% to 53%
+   PASS aspect_ratio: 1.500 (374.220 um wide, 249.480 um tall), 1.5 with the wide edges north and south
+   PASS pin_sides: 0 of 1418 signal pins off their side
+   PASS slvt_share: 10.79% (12143 of 112582 standard cells but taps, fill and decap), at most 25%
+   FAIL clock_insertion: 390.2 ps from u_pll/clk_out (450.2 ps with the source latency), at most 350 ps
+   FAIL clock_skew: 80.6 ps over 30321 register and sram clock pins, at most 80 ps
+
+Utilisation now meets its target with the hold and slew cells. Clock skew,
+77.1 ps in pass-7 with the same tree, misses by 0.6 ps on this route;
+insertion is 390.2 ps (393.1 ps in pass-7).

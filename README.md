@@ -47,19 +47,23 @@ this run's record). What is open:
   not yet run to its end: the three routes of run eco-2 were killed for
   memory beside the sign-off run, the furthest at 40% of the first
   iteration.
-- **Utilisation** is 50.29% against 51% to 53% in the locked outline.
+- **Utilisation** is 50.29% against 51% to 53% in the locked outline
+  (51.11% on pass-8's routed database, which meets it).
 - **Clock insertion** is 393.1 ps routed against 350 ps in every tree form
-  tried. Skew is met (77.1 ps).
+  tried. Skew is met (77.1 ps); on pass-8's route it is 80.6 ps, 0.6 ps over.
 
 Pass-8 (`runs/pass-8.rst`, flow 05d645c on the same RTL) aims at the hold
 and slew misses before the route: the global route now repairs slew and
 setup with the coupled wire capacitance of the extraction rules, and hold
-at FF in three passes with 15 to 20 ps margins. At global route it reads
-setup +43.7 ps and hold +12.7 ps on the platform's wire figures (+2.7 ps
-and +15.4 ps on the coupled ones), no pin over the slew limit on the
-platform's figures (8 on the coupled ones) and 51.1% utilisation. Its
-detailed route is the next measurement; no sign-off run has been made on
-it, so every figure in the table below is still signoff-2's.
+at FF in three passes with 15 to 20 ps margins. Its detailed route ended
+with 0 violations, and on the routed and extracted database the flow reads
+setup +27.1 ps at SS without any swap (pass-7: -51.4 ps), hold -6.5 ps at
+FF (pass-7: -14.6 ps) and 331 pins over the slew limit (pass-7: 1,015),
+322 of them scan-enable inputs in the completion slots and the staging
+unit. `make targets` on it meets utilisation (51.11%) and misses clock
+skew by 0.6 ps (80.6 ps) and insertion (390.2 ps). These are the flow's
+figures; the sign-off rows of the table below are still signoff-2's unless
+they name pass-8.
 
 Setup is met at SS in every mode (+3.0 ps) with the ECO stage's
 threshold-voltage swaps, which need no routing since the three flavours
@@ -77,19 +81,19 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
 | 800 MHz at SS, 0.63 V, 100 C with OCV | met at sign-off in every mode after the ECO stage's threshold-voltage swaps (+3.0 ps, runs eco-1 and patch-1); -51.4 ps at sign-off without them | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97; pass-7 sign-off run | met (signoff-2) |
-| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, runs eco-1, patch-1 and signoff-2) | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97 | open, listed |
-| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off) | signoff-2, 8abf40d with flow 434a39f; eco-1; patch-1 | open, listed |
+| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, runs eco-1, patch-1 and signoff-2); -6.5 ps at FF in the flow's timing of pass-8's routed database | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97 | open, listed |
+| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off); 331 pins in the flow's timing of pass-8's routed database | signoff-2, 8abf40d with flow 434a39f; eco-1; patch-1 | open, listed |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
 | Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
-| Utilisation 52% (routed database) | 50.29% (`make targets` on the routed database; 52.19% in pass-2 with 10,852 hold buffers) | signoff-2, 8abf40d with flow 434a39f; pass-7, 8abf40d | missed, listed |
+| Utilisation 52% (routed database) | 51.11% (`make targets` on pass-8's routed database); 50.29% on pass-7's | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | met (pass-8, not yet in a whole sign-off run) |
 | Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes (6 of 6) on the database that keeps the router's patches; it failed 19 of 24 items on pass-7's final database, whose patches the extraction had dropped | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (signoff-2) |
 | DRC and LVS | sign-off DRC passes (3 of 3, 190 of 950 windows) and LVS passes (7 of 7) on the database that keeps the router's patches, with no metal added by the GDS stage | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f | met (signoff-2) |
 | SLVT at most 25% of cells | 11.04% routed with the ECO stage's swaps | signoff-2, 8abf40d with flow 434a39f | met |
 | Static IR drop within 2% (core and PLL rails) | sign-off ir check passes (3 of 3) on pass-7's routed database | signoff-2, 8abf40d with flow 434a39f; pass-7 sign-off run, 8abf40d | met |
-| Clock insertion at most 350 ps | 393.1 ps routed for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | signoff-2, 8abf40d with flow 434a39f; pass-7, 8abf40d; pass-2, 86dba76 | missed, listed |
-| Clock skew at most 80 ps | 77.1 ps over 30,321 register and SRAM clock pins, routed (`make targets`, extracted SPEF) | signoff-2, 8abf40d with flow 434a39f; pass-7, 8abf40d | met |
+| Clock insertion at most 350 ps | 390.2 ps on pass-8's route and 393.1 ps on pass-7's for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | missed, listed |
+| Clock skew at most 80 ps | 80.6 ps over 30,321 register and SRAM clock pins on pass-8's route; 77.1 ps on pass-7's with the same tree (`make targets`, extracted SPEF) | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | missed by 0.6 ps in pass-8, listed |
 | Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18) | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d | met |
 | Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes on the final netlist | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
 | No control output unknown after reset | `make reset_x` passes | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
