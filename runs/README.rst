@@ -363,7 +363,7 @@ clock tree and routing exist. Hold is at the fast corner.
      - 21,062
    * - `pass-8`_ final
      - 8abf40d, flow 05d645c
-     - routed (0 violations, 1 h 14 min at 12 threads), ECO swaps (``FLOW_ECO=1``), filled, GDS; ``targets``: utilisation 51.11% met, skew 80.6 ps and insertion 390.2 ps missed
+     - routed (0 violations, 1 h 14 min at 12 threads), ECO swaps (``FLOW_ECO=1``), filled, GDS; ``targets``: utilisation 51.11% met, skew 80.6 ps and insertion 390.2 ps missed; sign-off slack and electrical: setup +54.5 ps, hold -6.5 ps at FF (4 endpoints a mode), 208 slew pins at SS
      - +27.1
      - 0
      - -6.5 ps (TNS -9.2 ps)

@@ -208,3 +208,53 @@ capacitance) was not examined in this run.
 Utilisation now meets its target with the hold and slew cells. Clock skew,
 77.1 ps in pass-7 with the same tree, misses by 0.6 ps on this route;
 insertion is 390.2 ps (393.1 ps in pass-7).
+
+Sign-off of slack and electrical
+================================
+
+``signoff run signoff/yangtze_psr.toml -j 10 --only slack,electrical`` on
+the final database (its own ``--out``), 09:12 to 09:24::
+
+   OPEN  electrical   10 of 19 items passed, 662 s
+         fail slew/func/SS: 208 pins over; worst u_completion.g_slot[56].turn[2]$_DFF_P_/SE 0.3587 ns (at most 0.32)
+         fail slew/func/TT: 185 pins over; worst u_completion.g_slot[56].turn[2]$_DFF_P_/SE 0.3563 ns
+         fail slew/func/FF: 331 pins over; worst u_completion.g_slot[56].turn[2]$_DFF_P_/SE 0.3727 ns
+         (shift and capture the same)
+   OPEN  slack        69 of 72 items passed, 666 s
+         fail hold/func/FF: -0.006517 ns (at least 0), u_completion.g_slot[40].state[3]$_DFF_P_/QN to
+         u_completion.g_slot[38].state[7]$_DFF_P_/SI; 4 of 67150 endpoints miss, by 0.009151 ns in all
+         (hold/shift/FF and hold/capture/FF the same)
+   figures: setup_slack_ns=0.054487 hold_slack_ns=-0.006517
+
+The four hold misses at FF in func::
+
+   u_completion.g_slot[40].state[3] -> u_completion.g_slot[38].state[7]/SI    -6.5 ps
+   u_completion.g_slot[46].state[30] -> u_completion.g_group[2].turn[1]       -1.2 ps
+   u_pool_allocator.u_free_tags.free_map[904] -> free_map[833]                -0.8 ps
+   u_tag_table.forward_entry[25] -> u_completion.retired[3][26]               -0.6 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off figure
+     - signoff-2 (pass-7, ECO swaps)
+     - pass-8 (ECO swaps)
+   * - Setup WNS at SS, every mode
+     - +3.0 ps
+     - +54.5 ps
+   * - Hold at FF
+     - -13.3 ps, 21 to 30 endpoints a mode
+     - -6.5 ps, 4 endpoints a mode, TNS -9.2 ps
+   * - Hold at TT
+     - -0.26 ps in shift and capture
+     - met
+   * - Slew pins at SS, TT, FF
+     - 647, 563, 984
+     - 208, 185, 331
+
+Sign-off agrees with the flow's extracted timing on hold (-6.5 ps, the same
+TNS) and on the FF slew count (331); its setup figure is +54.5 ps where the
+flow reads +27.1 ps, the flow being the stricter of the two. Slack and
+electrical stay open: both need new cells, which need a route of the
+changed nets (``FLOW_ECO=2``).

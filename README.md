@@ -61,9 +61,12 @@ setup +27.1 ps at SS without any swap (pass-7: -51.4 ps), hold -6.5 ps at
 FF (pass-7: -14.6 ps) and 331 pins over the slew limit (pass-7: 1,015),
 322 of them scan-enable inputs in the completion slots and the staging
 unit. `make targets` on it meets utilisation (51.11%) and misses clock
-skew by 0.6 ps (80.6 ps) and insertion (390.2 ps). These are the flow's
-figures; the sign-off rows of the table below are still signoff-2's unless
-they name pass-8.
+skew by 0.6 ps (80.6 ps) and insertion (390.2 ps). `signoff run --only
+slack,electrical` on it gives setup +54.5 ps at SS, hold -6.5 ps at FF at 4
+endpoints a mode (TT hold met) and 208 slew pins at SS (331 at FF), all
+scan-enable inputs at the worst; both checks stay open. No whole sign-off
+run has been made on pass-8: the rows of the table below that do not name
+pass-8 are signoff-2's.
 
 Setup is met at SS in every mode (+3.0 ps) with the ECO stage's
 threshold-voltage swaps, which need no routing since the three flavours
@@ -80,9 +83,9 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | met at sign-off in every mode after the ECO stage's threshold-voltage swaps (+3.0 ps, runs eco-1 and patch-1); -51.4 ps at sign-off without them | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97; pass-7 sign-off run | met (signoff-2) |
-| Hold at SS and FF | -13.3 ps at FF in func, shift and capture (21 to 30 endpoints), -0.26 ps at TT in shift at `scan_in[0]` (sign-off, runs eco-1, patch-1 and signoff-2); -6.5 ps at FF in the flow's timing of pass-8's routed database | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d with 5893d97 | open, listed |
-| Slew, capacitance and fanout limits | 647 pins over the slew limit at SS (563 at TT, 984 at FF), worst 532 ps against 320 ps, on long scan-enable and select nets; capacitance and fanout pass (sign-off); 331 pins in the flow's timing of pass-8's routed database | signoff-2, 8abf40d with flow 434a39f; eco-1; patch-1 | open, listed |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | +54.5 ps at sign-off in every mode on pass-8's routed database, +27.1 ps in the flow's timing of it with no swap for setup; +3.0 ps in signoff-2 after the ECO stage's swaps | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | met (pass-8 slack check, signoff-2) |
+| Hold at SS and FF | -6.5 ps at FF in func, shift and capture at 4 endpoints a mode, TT met (sign-off slack check on pass-8's routed database); -13.3 ps at FF at 21 to 30 endpoints and -0.26 ps at TT in signoff-2 | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | open, listed |
+| Slew, capacitance and fanout limits | 208 pins over the slew limit at SS (185 at TT, 331 at FF), worst 358.7 ps at SS against 320 ps, on the completion slots' scan-enable inputs; capacitance and fanout pass (sign-off electrical check on pass-8's routed database); 647 pins at SS in signoff-2 | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | open, listed |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
