@@ -370,6 +370,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0
      - 0 (router)
      - 21,062
+   * - `eco-3`_
+     - 8abf40d, flow 05d645c
+     - pass-8's routed database: swaps, 33 slew and 27 hold buffers, 716 nets routed in a scratch session (``FLOW_ECO=2``); 17,067 violations after the first iteration, 6 from the 8th (M2 shorts with held wire ends), stopped in the 16th at 43.6 GB
+     - +27.1 (flow, before the route)
+     - 0
+     - -6.5 ps before the route
+     - 0 (678 nets)
+     - 6 (router), not finished
+     - n/a
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -395,3 +404,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _eco-2: eco-2.rst
 .. _signoff-2: signoff-2.rst
 .. _pass-8: pass-8.rst
+.. _eco-3: eco-3.rst

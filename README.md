@@ -64,7 +64,10 @@ unit. `make targets` on it meets utilisation (51.11%) and misses clock
 skew by 0.6 ps (80.6 ps) and insertion (390.2 ps). `signoff run --only
 slack,electrical` on it gives setup +54.5 ps at SS, hold -6.5 ps at FF at 4
 endpoints a mode (TT hold met) and 208 slew pins at SS (331 at FF), all
-scan-enable inputs at the worst; both checks stay open. No whole sign-off
+scan-enable inputs at the worst; both checks stay open. The ECO's scratch
+route of the 60 cells that would close them (run eco-3, `FLOW_ECO=2`)
+converged to 6 M2 shorts between new nets and held wire ends and was
+stopped unfinished. No whole sign-off
 run has been made on pass-8: the rows of the table below that do not name
 pass-8 are signoff-2's.
 
