@@ -258,3 +258,9 @@ TNS) and on the FF slew count (331); its setup figure is +54.5 ps where the
 flow reads +27.1 ps, the flow being the stricter of the two. Slack and
 electrical stay open: both need new cells, which need a route of the
 changed nets (``FLOW_ECO=2``).
+
+Picture
+=======
+
+``make picture`` on the final database drew ``runs/pass_8_units.png``,
+which the README now shows.
