@@ -108,9 +108,10 @@ $(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl $(ECO_ROUTE)
 	rm -f $(OUT)/eco_grt.def
 	$(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 	if [ "$(FLOW_ECO)" = 2 ] && [ -f $(OUT)/eco_grt.def ]; then \
-	  python3 flow/eco_def.py hold $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(OUT)/eco_grt.def $(OUT)/eco_hold.def && \
+	  python3 flow/eco_def.py hold $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(OUT)/eco_grt.def $(OUT)/eco_hold.def \
+	    $(OUT)/eco_cells.txt $(OUT)/eco_freed.txt && \
 	  $(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco_route.log flow/eco_route.tcl && \
-	  python3 flow/eco_def.py splice $(OUT)/eco_grt.def $(OUT)/eco_routed_nets.def $(OUT)/eco.def && \
+	  python3 flow/eco_def.py splice $(OUT)/eco_grt.def $(OUT)/eco_routed_nets.def $(OUT)/eco.def $(OUT)/eco_freed.txt && \
 	  $(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco_db.log flow/eco_db.tcl; \
 	fi
 

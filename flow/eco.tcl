@@ -12,6 +12,27 @@ set_thread_count $::env(FLOW_THREADS)
 read_spef -corner slow $out/eco_routed.spef
 read_spef -corner fast $out/eco_routed.spef
 
+# Tester inputs, held against the register that sees test_clk nearest the mean at FF as well.
+# Sign-off picks the reference register of the test modes with one corner loaded. With both
+# loaded, the reference of the flow's constraints saw test_clk 24.7 ps later at FF than sign-off's
+# (run eco-4), so the flow read scan_in[0] to pb_req_offset[7] at +24.5 ps and sign-off at -0.1 ps.
+# The earlier of the two launches binds hold.
+set fast_arrivals {}
+foreach pin [get_pins [all_registers -clock_pins]] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_min_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    lappend fast_arrivals [list $pin $arrival]
+  }
+}
+set fast_mean [expr {[tcl::mathop::+ {*}[lmap sink $fast_arrivals {lindex $sink 1}]] / [llength $fast_arrivals]}]
+set fast_reference [lindex [lsort -real -index 0 [lmap sink $fast_arrivals {list [expr {abs([lindex $sink 1] - $fast_mean)}] [lindex $sink 0]}]] 0 1]
+set_input_delay -clock test_clk -reference_pin $fast_reference -min 0 -add_delay $tester_inputs
+puts [format "eco: tester inputs also against %s, %.1f ps at FF (mean %.1f ps)" [get_full_name $fast_reference] \
+  [get_property $fast_reference arrival_min_rise] $fast_mean]
+
 proc eco_figures {label} {
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
   set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
@@ -21,9 +42,45 @@ proc eco_figures {label} {
 }
 eco_figures routed
 
+# late arrivals at register and sram clock pins of clk_core, in ps
+proc eco_clock_sinks {} {
+  set pins [get_pins [all_registers -clock_pins]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "pll_800m"} {
+      foreach iterm [$inst getITerms] {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [$iterm isInputSignal] && [sta::is_clock $pin]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+proc eco_skew {} {
+  set arrivals [eco_clock_sinks]
+  return [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+}
+set skew_limit 76.0
+
 # Nothing to mend, or FLOW_ECO=0: the routed database passes on as it is.
 set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [eco_skew] <= $skew_limit}]
 if {$clean || ([info exists ::env(FLOW_ECO)] && !$::env(FLOW_ECO))} {
   puts "eco: routed database passed on unchanged"
   file copy -force $out/drt.odb $out/eco.odb
@@ -88,6 +145,43 @@ proc eco_pin_slack {inst_name min_max} {
   }
   return $worst
 }
+
+# Clock skew trim. A few clock gates and leaf buffers reach their registers well ahead of the
+# rest of the tree. The drivers of the registers that come more than the skew limit (76 ps, 4 ps
+# inside the specification's 80) before the latest one take the next slower flavour, which
+# delays only their own branch. The latest branch, which sets the insertion figure, stays as built,
+# and the hold repair below sees the new arrivals.
+set trimmed 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [eco_clock_sinks]
+  set window [expr {[lindex $arrivals end 1] - $skew_limit}]
+  set drivers [dict create]
+  foreach sink $arrivals {
+    lassign $sink pin arrival
+    if {$arrival >= $window} {
+      break
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set name [get_full_name $driver]
+    lassign [eco_vt [get_property $driver ref_name]] base vt
+    if {$vt in {SL L} && ![string match clk_core_trunk_* $name]} {
+      dict set drivers $name [list $driver ${base}[dict get {SL L L R} $vt]]
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name swap} $drivers {
+    lassign $swap driver master
+    replace_cell $driver [lindex [get_lib_cells */$master] 0]
+  }
+  incr trimmed [dict size $drivers]
+  puts [format "eco skew round %d: %d clock cells to a slower flavour, skew %.1f ps" $round [dict size $drivers] [eco_skew]]
+}
+# the clock cells' new delays, from a full update: incremental updates after the swaps read a setup
+# slack of -3116.7 ps until the next repair (run eco-4)
+sta::delays_invalid
+puts [format "eco: %d clock cells trimmed, skew %.1f ps over register and sram clock pins" $trimmed [eco_skew]]
 
 set setup_margin 3e-12
 set hold_margin 3e-12
@@ -195,8 +289,10 @@ proc net_signature {net} {
 }
 set before [dict create]
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -216,6 +312,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 100 -skip_last_gasp
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin 5 -max_utilization 70
+eco_figures repaired
 # Cells that the repair left as they were stay where they are, so that only new and resized cells
 # move and the rest of the routing stands.
 set held {}
@@ -251,23 +348,21 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-# Every scan-enable net is routed again as well. Routed on the database itself with their wires kept,
-# the router stopped with DRT-1231 on the SE pins of flops that had not moved, on nets that no edit
-# had touched (run patch-1).
-set scan_enable_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+# New, resized and moved cells, whose pins held wiring may cover (flow/eco_def.py hold)
+set channel [open $out/eco_cells.txt w]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $locations $name] eq [$inst getLocation]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
-      odb::dbWire_destroy [$net getWire]
-      incr scan_enable_nets
-      break
-    }
-  }
+  set box [$inst getBBox]
+  puts $channel "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  incr changed_cells
 }
-puts "eco: $scan_enable_nets scan-enable nets to route again"
+close $channel
+puts "eco: $changed_cells new, resized or moved cells"
 
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 global_connect

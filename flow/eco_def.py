@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """DEF steps of the ECO route.
 
-hold TECH_LEF IN_DEF OUT_DEF
+hold TECH_LEF IN_DEF OUT_DEF CELLS FREED
     Every routed net of IN_DEF becomes a special net whose wiring is its own shapes: each path
     segment, patch and via. The detailed router then holds them as they are and routes only the
-    nets that have no wiring.
-splice IN_DEF ROUTED_DEF OUT_DEF
-    The nets that are routed in ROUTED_DEF and have no wiring in IN_DEF take ROUTED_DEF's wiring.
+    nets that have no wiring. A net with M1 or M2 wiring, or a V1 or V2 via, over a cell of CELLS
+    (new, resized or moved cells, one "name x1 y1 x2 y2" line each) is not held: its wiring is
+    dropped and its name written to FREED, so that the router can reach the cell's pins.
+splice IN_DEF ROUTED_DEF OUT_DEF FREED
+    The nets that are routed in ROUTED_DEF and either have no wiring in IN_DEF or are named in
+    FREED take ROUTED_DEF's wiring.
 """
 
 import re
@@ -166,7 +169,68 @@ def held_shapes(entry, widths, directions, rules):
     return shapes
 
 
-def hold(lef_path, in_def, out_def):
+# Held wiring this close to a changed cell in x (DEF units) is freed as well, so that a held line
+# end just beside a pin cannot block the pin's access either.
+CELL_MARGIN = 300
+BIN = 5000
+
+
+def cell_boxes(cells_path):
+    boxes = {}
+    for line in open(cells_path):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 5:
+            raise SystemExit("eco_def: unread cell line: " + line)
+        x1, y1, x2, y2 = (int(value) for value in words[1:])
+        box = (x1 - CELL_MARGIN, y1, x2 + CELL_MARGIN, y2)
+        for bx in range(box[0] // BIN, box[2] // BIN + 1):
+            for by in range(box[1] // BIN, box[3] // BIN + 1):
+                boxes.setdefault((bx, by), []).append(box)
+    return boxes
+
+
+SHAPE = re.compile(r"^(\S+) (\d+) \( (-?\d+) (-?\d+) \)(?: \( (-?\d+) (-?\d+) \))?(?: (\S+))?$")
+
+
+def over_cells(shapes, boxes):
+    """True if a shape on M1 or M2, or a via that lands on M2, touches a box."""
+    for shape in shapes:
+        match = SHAPE.match(shape)
+        if not match:
+            raise SystemExit("eco_def: unread held shape: " + shape)
+        layer, width, xa, ya, xb, yb, via = match.groups()
+        xa, ya = int(xa), int(ya)
+        if via:
+            if not (via.startswith("VIA12") or via.startswith("VIA23")):
+                continue
+            area = (xa, ya, xa, ya)
+        else:
+            if layer not in ("M1", "M2"):
+                continue
+            half = int(width) // 2
+            xb, yb = int(xb), int(yb)
+            if ya == yb:
+                area = (min(xa, xb), ya - half, max(xa, xb), ya + half)
+            else:
+                area = (xa - half, min(ya, yb), xa + half, max(ya, yb))
+        for bx in range(area[0] // BIN, area[2] // BIN + 1):
+            for by in range(area[1] // BIN, area[3] // BIN + 1):
+                for box in boxes.get((bx, by), ()):
+                    if area[0] < box[2] and area[2] > box[0] and area[1] < box[3] and area[3] > box[1]:
+                        return True
+    return False
+
+
+def unrouted(entry):
+    """A NETS entry without its wiring."""
+    text = " ".join(line.strip() for line in entry)
+    return ["    " + text[:text.index("+ ROUTED")].rstrip() + " ;"]
+
+
+def hold(lef_path, in_def, out_def, cells_path, freed_path):
+    boxes = cell_boxes(cells_path)
     widths, directions = routing_widths(lef_path)
     lines = open(in_def).read().split("\n")
     marks = split_sections(lines)
@@ -174,6 +238,7 @@ def hold(lef_path, in_def, out_def):
     entries = net_entries(lines, *marks["NETS"])
     kept = []
     special = []
+    freed = []
     for entry in entries:
         text = " ".join(line.strip() for line in entry)
         if "+ ROUTED" not in text:
@@ -182,6 +247,10 @@ def hold(lef_path, in_def, out_def):
         head = text[:text.index("+ ROUTED")]
         head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).rstrip()
         shapes = held_shapes(entry, widths, directions, rules)
+        if over_cells(shapes, boxes):
+            kept.append(unrouted(entry))
+            freed.append(entry_name(entry))
+            continue
         statements = ["    " + head, "      + ROUTED " + shapes[0]]
         statements += ["      NEW " + shape for shape in shapes[1:]]
         statements[-1] += " ;"
@@ -198,10 +267,13 @@ def hold(lef_path, in_def, out_def):
         out += entry
     out += lines[last_net:]
     open(out_def, "w").write("\n".join(out))
-    print("eco_def hold: %d nets held as special wiring, %d left to route" % (len(special), len(kept)))
+    open(freed_path, "w").write("".join(name + "\n" for name in freed))
+    print("eco_def hold: %d nets held as special wiring, %d left to route, %d of them freed over changed cells"
+          % (len(special), len(kept), len(freed)))
 
 
-def splice(in_def, routed_def, out_def):
+def splice(in_def, routed_def, out_def, freed_path):
+    freed = set(open(freed_path).read().split())
     lines = open(in_def).read().split("\n")
     marks = split_sections(lines)
     routed_lines = open(routed_def).read().split("\n")
@@ -215,7 +287,7 @@ def splice(in_def, routed_def, out_def):
     taken = 0
     for entry in net_entries(lines, first_net, last_net):
         name = entry_name(entry)
-        if name in routed and not any("+ ROUTED" in line for line in entry):
+        if name in routed and (name in freed or not any("+ ROUTED" in line for line in entry)):
             out += routed[name]
             taken += 1
         else:
@@ -228,9 +300,9 @@ def splice(in_def, routed_def, out_def):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 5 and sys.argv[1] == "hold":
+    if len(sys.argv) == 7 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
-    elif len(sys.argv) == 5 and sys.argv[1] == "splice":
+    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
     else:
         raise SystemExit(__doc__)

@@ -379,6 +379,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 (678 nets)
      - 6 (router), not finished
      - n/a
+   * - `eco-4`_
+     - 8abf40d, flow of this record
+     - pass-8's routed database: skew trim (3 clock gates), 33 slew and 27 hold buffers; 501 nets routed in a scratch session, 345 of them freed over the new cells; 0 violations after 8 iterations in 24 min (27.6 GB), final and GDS
+     - +27.2 (flow)
+     - 0
+     - -0.1 ps at sign-off (scan_in[0], shift and capture at FF)
+     - 0 (501 nets)
+     - 0 (router)
+     - 21,077
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -405,3 +414,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _signoff-2: signoff-2.rst
 .. _pass-8: pass-8.rst
 .. _eco-3: eco-3.rst
+.. _eco-4: eco-4.rst
