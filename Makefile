@@ -8,13 +8,13 @@ export TMPDIR ?= /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOW_GPL_TIMING ?= 1
-# Repair after global route is on. The ECO stage's detailed route costs about as much as a first route,
-# because the router takes up every net again, so slew, setup and hold are mended on global-route
-# parasitics before the route and the ECO is left with what the route itself adds.
+# Repair after global route is on. The ECO stage's route of the changed nets takes about a third of
+# the first detailed route (run eco-4), so slew, setup and hold are mended on global-route parasitics
+# before the route and the ECO is left with what the route itself adds.
 FLOW_GRT_REPAIR ?= 1
-# FLOW_ECO=0 passes the routed database to the final stage as it is; 1 adds threshold-voltage swaps,
-# which need no routing; 2 also repairs with new cells and routes the database again
-FLOW_ECO ?= 1
+# FLOW_ECO=0 passes the routed database to the final stage as it is; 1 makes threshold-voltage swaps
+# only, which need no routing; 2 also repairs with new cells and routes the changed nets
+FLOW_ECO ?= 2
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(OUT) FLOW_LIBS=$(OUT)/lib DESIGN_JSON=$(DESIGN_JSON) FLOW_THREADS=$(THREADS) \
   FLOW_GPL_TIMING=$(FLOW_GPL_TIMING) FLOW_GRT_REPAIR=$(FLOW_GRT_REPAIR) FLOW_ECO=$(FLOW_ECO)
 
