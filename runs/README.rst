@@ -388,6 +388,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 (501 nets)
      - 0 (router)
      - 21,077
+   * - `eco-5`_
+     - 8abf40d, flow 26ff116
+     - pass-8's routed database: as eco-4 with the tester inputs also held against the FF mean register (scan_in[0] path mended by swaps); 501 nets routed to 0 violations, final and GDS; sign-off slack 72 of 72 and electrical 19 of 19 pass
+     - +27.2 (flow), +55.3 at sign-off
+     - 0
+     - +5.0 ps at sign-off (FF)
+     - 0 (501 nets)
+     - 0 (router)
+     - 21,077
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -415,3 +424,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _pass-8: pass-8.rst
 .. _eco-3: eco-3.rst
 .. _eco-4: eco-4.rst
+.. _eco-5: eco-5.rst
