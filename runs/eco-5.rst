@@ -97,6 +97,12 @@ passed 18 of 18 items in 1,842 s. ``make targets`` on the final database:
      - 75.7 ps
      - 75.7 ps
 
+The GDS stage mended 43 corner pairs on M2 and 103 on M3 where a line end
+lacked metal (``flow/gds_metal_fix.py``); on pass-8's own final database it
+found none. The database of the ECO is read from the spliced DEF, so these
+may come from the scratch session's wiring; where they lie was not looked
+at. The GDS therefore holds 146 patches that the database lacks.
+
 Slack, electrical and clock skew are closed on this database, and their
 pending rows are removed. Clock insertion stays listed. Routing, DRC and
 LVS were not run on eco-5 alone: the whole sign-off run that follows checks

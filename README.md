@@ -25,57 +25,37 @@ interface*, integration notes and the design review table).
 ## Status
 
 The design is **not signed off**. Release 1.0 has not been made: no
-`signoff run --release` was run, because misses stand.
+`signoff run --release` was run, because a miss stands.
 
-The latest whole sign-off run is signoff-2 (`runs/signoff-2.rst`):
-`make signoff THREADS=8 FLOW_ECO=1` at 434a39f, on pass-7's layout (RTL and
-flow to the detailed route 8abf40d, `runs/pass-7.rst`). Its verdict is
-**SIGNOFF OPEN**: 26 checks pass, among them routing, DRC (190 of 950
-windows), LVS, IR, clocks, crossings, equivalence, the bench, coverage and
-mutants, and only slack and electrical are open, each on its pending row.
-The project's own checks pass except two targets (`runs/signoff.csv` is
-this run's record). What is open:
+The best layout is run eco-5 (`runs/eco-5.rst`): pass-8's routed database
+(RTL 8abf40d, flow to the detailed route 05d645c, `runs/pass-8.rst`) through
+the ECO stage of 26ff116 with `FLOW_ECO=2`, the default since 54025e7. The
+ECO stage trims the clock skew by threshold-voltage swaps on three clock
+gates, repairs slew and hold with 33 and 27 new buffers on the routed
+database's own extraction, and routes the 501 changed nets in a scratch
+session that holds every other net as it is; the route ends with 0
+violations in 24 minutes. On its final database, `signoff run --only
+slack,electrical` passes both checks (72 of 72 and 19 of 19 items): setup
++55.3 ps at SS, hold +5.0 ps at FF, no pin over the slew limit. `make
+targets` meets utilisation (51.12%), SLVT share (10.78%) and clock skew
+(75.7 ps), and misses clock insertion (390.2 ps against 350 ps), which
+stays listed in `signoff/pending` after the four tree forms of runs
+clock-2 and clock-3.
 
-- **Hold misses** by 13.3 ps at FF (21 endpoints in func, 30 in shift and
-  capture) and by 0.26 ps at TT at `scan_in[0]`, and **647 pins at SS
-  exceed the slew limit** (long scan-enable and select nets). Both need new
-  cells, and so a route of the changed nets. The ECO's route on the routed
-  database needed about 40 GB and stopped with DRT-1231 (runs eco-1 and
-  patch-1). Since 6e93267 `FLOW_ECO=2` routes only the changed nets, in a
-  scratch session that holds every other net as special wiring. It needs
-  about 23 GB, and it passed its first iteration without DRT-1231. It has
-  not yet run to its end: the three routes of run eco-2 were killed for
-  memory beside the sign-off run, the furthest at 40% of the first
-  iteration.
-- **Utilisation** is 50.29% against 51% to 53% in the locked outline
-  (51.11% on pass-8's routed database, which meets it).
-- **Clock insertion** is 393.1 ps routed against 350 ps in every tree form
-  tried. Skew is met (77.1 ps); on pass-8's route it is 80.6 ps, 0.6 ps over.
+The latest whole sign-off run is still signoff-2 (`runs/signoff-2.rst`):
+`make signoff THREADS=8 FLOW_ECO=1` at 434a39f on pass-7's layout, verdict
+**SIGNOFF OPEN**, with 26 checks passing, among them routing, DRC, LVS, IR,
+clocks, crossings, equivalence, the bench, coverage and mutants, and slack
+and electrical open. No whole sign-off run has been made on eco-5's
+database, so its routing, DRC, LVS, IR and the other layout checks have
+not been run on it; eco-4, the same ECO on the same database, passed the
+sign-off clocks check (18 of 18).
 
-Pass-8 (`runs/pass-8.rst`, flow 05d645c on the same RTL) aims at the hold
-and slew misses before the route: the global route now repairs slew and
-setup with the coupled wire capacitance of the extraction rules, and hold
-at FF in three passes with 15 to 20 ps margins. Its detailed route ended
-with 0 violations, and on the routed and extracted database the flow reads
-setup +27.1 ps at SS without any swap (pass-7: -51.4 ps), hold -6.5 ps at
-FF (pass-7: -14.6 ps) and 331 pins over the slew limit (pass-7: 1,015),
-322 of them scan-enable inputs in the completion slots and the staging
-unit. `make targets` on it meets utilisation (51.11%) and misses clock
-skew by 0.6 ps (80.6 ps) and insertion (390.2 ps). `signoff run --only
-slack,electrical` on it gives setup +54.5 ps at SS, hold -6.5 ps at FF at 4
-endpoints a mode (TT hold met) and 208 slew pins at SS (331 at FF), all
-scan-enable inputs at the worst; both checks stay open. The ECO's scratch
-route of the 60 cells that would close them (run eco-3, `FLOW_ECO=2`)
-converged to 6 M2 shorts between new nets and held wire ends and was
-stopped unfinished. No whole sign-off
-run has been made on pass-8: the rows of the table below that do not name
-pass-8 are signoff-2's.
+What is open:
 
-Setup is met at SS in every mode (+3.0 ps) with the ECO stage's
-threshold-voltage swaps, which need no routing since the three flavours
-share one layout (run eco-1). The database keeps the router's patches,
-because the ECO stage extracts in a session of its own (run patch-1), so
-the GDS holds the database's own metal.
+- **Clock insertion** is 390.2 ps from the PLL pin against 350 ps, in every
+  tree form tried (pending row `clock_insertion`).
+- A whole `make signoff` on the closed layout, and release 1.0.
 
 The RTL was frozen at b4006fb and has changed three times since, each time with the
 sign-off report named in the commit: the completion unit's turn-slot read is
@@ -86,20 +66,20 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | +54.5 ps at sign-off in every mode on pass-8's routed database, +27.1 ps in the flow's timing of it with no swap for setup; +3.0 ps in signoff-2 after the ECO stage's swaps | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | met (pass-8 slack check, signoff-2) |
-| Hold at SS and FF | -6.5 ps at FF in func, shift and capture at 4 endpoints a mode, TT met (sign-off slack check on pass-8's routed database); -13.3 ps at FF at 21 to 30 endpoints and -0.26 ps at TT in signoff-2 | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | open, listed |
-| Slew, capacitance and fanout limits | 208 pins over the slew limit at SS (185 at TT, 331 at FF), worst 358.7 ps at SS against 320 ps, on the completion slots' scan-enable inputs; capacitance and fanout pass (sign-off electrical check on pass-8's routed database); 647 pins at SS in signoff-2 | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | open, listed |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | +55.3 ps at sign-off in every mode on eco-5's final database (+27.2 ps in the flow); +54.5 ps on pass-8's routed database before the ECO; +3.0 ps in signoff-2 | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2, 8abf40d with flow 434a39f | met (eco-5 slack check) |
+| Hold at SS and FF | +5.0 ps at FF, +16.4 ps at TT and +25.2 ps at SS in every mode (sign-off slack check on eco-5's final database, 72 of 72 items); -6.5 ps at FF on pass-8 before the ECO; -13.3 ps at FF in signoff-2 | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5 slack check, not yet in a whole sign-off run) |
+| Slew, capacitance and fanout limits | no pin over the slew or capacitance limit at SS, TT or FF (sign-off electrical check on eco-5's final database, 19 of 19 items); 208 slew pins at SS on pass-8 before the ECO, 647 in signoff-2 | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5 electrical check, not yet in a whole sign-off run) |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
 | Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
-| Utilisation 52% (routed database) | 51.11% (`make targets` on pass-8's routed database); 50.29% on pass-7's | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | met (pass-8, not yet in a whole sign-off run) |
+| Utilisation 52% (routed database) | 51.12% (`make targets` on eco-5's final database); 51.11% on pass-8's routed database; 50.29% on pass-7's | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5, not yet in a whole sign-off run) |
 | Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes (6 of 6) on the database that keeps the router's patches; it failed 19 of 24 items on pass-7's final database, whose patches the extraction had dropped | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (signoff-2) |
 | DRC and LVS | sign-off DRC passes (3 of 3, 190 of 950 windows) and LVS passes (7 of 7) on the database that keeps the router's patches, with no metal added by the GDS stage | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f | met (signoff-2) |
-| SLVT at most 25% of cells | 11.04% routed with the ECO stage's swaps | signoff-2, 8abf40d with flow 434a39f | met |
+| SLVT at most 25% of cells | 10.78% on eco-5's final database (`make targets`); 11.04% in signoff-2 | eco-5, 8abf40d with flow 26ff116; signoff-2 | met |
 | Static IR drop within 2% (core and PLL rails) | sign-off ir check passes (3 of 3) on pass-7's routed database | signoff-2, 8abf40d with flow 434a39f; pass-7 sign-off run, 8abf40d | met |
-| Clock insertion at most 350 ps | 390.2 ps on pass-8's route and 393.1 ps on pass-7's for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | missed, listed |
-| Clock skew at most 80 ps | 80.6 ps over 30,321 register and SRAM clock pins on pass-8's route; 77.1 ps on pass-7's with the same tree (`make targets`, extracted SPEF) | pass-8, 8abf40d with flow 05d645c; signoff-2, 8abf40d with flow 434a39f | missed by 0.6 ps in pass-8, listed |
+| Clock insertion at most 350 ps | 390.2 ps on eco-5's final database and on pass-8's route, 393.1 ps on pass-7's, for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2; pass-2, 86dba76 | missed, listed |
+| Clock skew at most 80 ps | 75.7 ps over 30,321 register and SRAM clock pins on eco-5's final database, after the ECO stage's trim of three clock gates (`make targets`, extracted SPEF); 80.6 ps on pass-8's route before it, 77.1 ps on pass-7's | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5) |
 | Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18) | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d | met |
 | Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes on the final netlist | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
 | No control output unknown after reset | `make reset_x` passes | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
@@ -129,7 +109,7 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. `.ci/run` with an empty `HOME` in a clean clone at 0bed5f5 passed in 1,346 s at `THREADS=6`, beside the flow's tree and global-route stages at 8 threads, most of it in the bench, coverage, the mutants and global placement |
 | `make signoff` | the flow from a clean checkout to GDS, the whole `signoff run --record`, the hand-off views and their read-back, and the project's own checks: `final_timing`, `scan_sim`, `reset_x`, `targets` and `picture` |
-| `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt_setup`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `grt_setup` routes globally and repairs slew and setup with the coupled wire capacitance of `flow/coupled_rc.tcl`, and `grt` repairs hold and writes the guides; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; the ECO stage extracts the routed database in a session of its own, since the extraction drops the router's patches (runs/patch-1.rst); `FLOW_ECO=0` passes the routed database on as it is, `1` (the default) makes threshold-voltage swaps that need no routing, and `2` also repairs with new cells and routes the changed nets in a scratch session from the DEF that holds every other net as special wiring (`flow/eco_def.py`), which has not yet run to its end: beside a sign-off run it was killed for memory (runs/eco-2.rst), and on pass-8's database with the machine nearly to itself it converged to 6 M2 shorts between new nets and held wire ends and reached 43.6 GB before it was stopped (runs/eco-3.rst). `make gds` writes the DEF's short wire ends as the database holds them, and adds M2 and M3 metal where via-only pads or line ends lack it, of which it found none once the patches were kept (runs/gds-1.rst, runs/patch-1.rst) |
+| `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt_setup`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `grt_setup` routes globally and repairs slew and setup with the coupled wire capacitance of `flow/coupled_rc.tcl`, and `grt` repairs hold and writes the guides; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; the ECO stage extracts the routed database in a session of its own, since the extraction drops the router's patches (runs/patch-1.rst); `FLOW_ECO=0` passes the routed database on as it is, `1` makes threshold-voltage swaps only, which need no routing, and `2` (the default) also trims the clock skew by swaps on the earliest clock gates, repairs slew and hold with new cells, and routes the changed nets in a scratch session from the DEF that holds every other net as special wiring, except the nets whose M1 or M2 wiring lies over a new cell (`flow/eco_def.py`); on pass-8's database it routed 501 nets to 0 violations in 24 minutes at 27.6 GB (runs/eco-4.rst, runs/eco-5.rst). `make gds` writes the DEF's short wire ends as the database holds them, and adds M2 and M3 metal where via-only pads or line ends lack it, of which it found none once the patches were kept (runs/gds-1.rst, runs/patch-1.rst) and 146 on eco-5's database, which is read from the ECO's spliced DEF (runs/eco-5.rst) |
 | `make final_timing` | each mode at SS and FF in a session of its own, on the routed database and its SPEF, as sign-off times it |
 | `make views_check`, `make views_check_bad` | the hand-off views read back against the routed database and the flat netlist, and the same on a broken abstract and model, which must fail |
 | `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png`, `runs/pass_7_units.png` and `runs/pass_8_units.png` were made by it |
