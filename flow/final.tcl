@@ -31,6 +31,11 @@ foreach vt {L R SL} {
   lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill
+# The ECO's database is read from a DEF, which carries no global connection rules, so the supply
+# pins of the filler are connected by the rules of flow/pdn.tcl given again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern {^u_pll$} -pin_pattern {^VDD_PLL$} -power
 global_connect
 check_placement -verbose
 

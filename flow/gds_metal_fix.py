@@ -13,8 +13,8 @@
 #   track to the LEF's minimum size, 38 nm, by 5 nm at each end, or 10 nm at one end where the
 #   other has no room.
 # * Diagonal line ends. Two wire or pad ends on neighbouring tracks that end past each other by
-#   less than 9 nm leave their corners under the kit's 20 nm corner-to-corner spacing (M2.S.6,
-#   M3.S.6). One of the two ends is lengthened along its track until the two run side by side
+#   less than 9 nm, or exactly meet, leave their corners under the kit's 20 nm corner-to-corner
+#   spacing (M2.S.6, M3.S.6). One of the two ends is lengthened along its track until the two run side by side
 #   for 2 nm, where they stand at the tracks' own 18 nm spacing, with the lengthened shape at
 #   least 38 nm long.
 #
@@ -141,13 +141,13 @@ class Track:
             if j == i:
                 continue
             o = self.boxes[j]
-            du = max(o[0] - new[2], new[0] - o[2], 0)
+            gap = max(o[0] - new[2], new[0] - o[2])
             dv = max(o[1] - new[3], new[1] - o[3], 0)
-            if dv == 0 and du < END_TO_END:
+            if dv == 0 and gap < END_TO_END:
                 return False  # on the same track, or touching
-            if du > 0 and dv > 0 and du * du + dv * dv < CORNER * CORNER:
-                return False  # diagonal corners
-            if du == 0 and dv < TRACK_GAP:
+            if gap >= 0 and dv > 0 and gap * gap + dv * dv < CORNER * CORNER:
+                return False  # diagonal corners, also where the two ends meet exactly
+            if gap < 0 and dv < TRACK_GAP:
                 return False
         grown = self.to_box(new)
         for m in macros:
@@ -203,16 +203,16 @@ def fix_corners(track, macros):
             if j <= i:
                 continue
             b = track.boxes[j]
-            du = max(b[0] - a[2], a[0] - b[2], 0)
+            gap = max(b[0] - a[2], a[0] - b[2])
             dv = max(b[1] - a[3], a[1] - b[3], 0)
-            if not (du > 0 and dv > 0 and du * du + dv * dv < CORNER * CORNER):
+            if not (gap >= 0 and dv > 0 and gap * gap + dv * dv < CORNER * CORNER):
                 continue
             done = False
             for k, other in ((i, b), (j, a)):
                 if track.held[k]:
                     continue
                 s = track.boxes[k]
-                if s[2] < other[0]:
+                if s[2] <= other[0]:
                     new = [s[0], s[1], max(other[0] + 2 * NM, s[0] + MIN_LENGTH), s[3]]
                 else:
                     new = [min(other[2] - 2 * NM, s[2] - MIN_LENGTH), s[1], s[2], s[3]]

@@ -397,6 +397,15 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 (501 nets)
      - 0 (router)
      - 21,077
+   * - `signoff-3`_
+     - 8abf40d, flow a8994c8
+     - whole ``make signoff THREADS=12`` in a fresh clone, pass-8's stages to the detailed route kept; ECO as eco-5; SIGNOFF FAIL: 25 checks pass, slack and electrical among them; grid (filler supply pins), DRC (37 M3.S.6) and routing (232 corner-spacing pairs) fail; fix-1 (eco-5's ECO database through the fixed final and GDS stages) passes grid, LVS and DRC, routing still fails
+     - +55.3 (sign-off)
+     - 0
+     - +5.0 ps at sign-off (FF)
+     - 0
+     - 37 M3.S.6 in the GDS, 0 in fix-1; 232 corner-spacing pairs in the database
+     - 20,699.9 (sign-off)
 
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
@@ -425,3 +434,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _eco-3: eco-3.rst
 .. _eco-4: eco-4.rst
 .. _eco-5: eco-5.rst
+.. _signoff-3: signoff-3.rst

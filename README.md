@@ -42,20 +42,31 @@ targets` meets utilisation (51.12%), SLVT share (10.78%) and clock skew
 stays listed in `signoff/pending` after the four tree forms of runs
 clock-2 and clock-3.
 
-The latest whole sign-off run is still signoff-2 (`runs/signoff-2.rst`):
-`make signoff THREADS=8 FLOW_ECO=1` at 434a39f on pass-7's layout, verdict
-**SIGNOFF OPEN**, with 26 checks passing, among them routing, DRC, LVS, IR,
-clocks, crossings, equivalence, the bench, coverage and mutants, and slack
-and electrical open. No whole sign-off run has been made on eco-5's
-database, so its routing, DRC, LVS, IR and the other layout checks have
-not been run on it; eco-4, the same ECO on the same database, passed the
-sign-off clocks check (18 of 18).
+The latest whole sign-off run is signoff-3 (`runs/signoff-3.rst`): `make
+signoff THREADS=12` in a fresh clone at a8994c8, with pass-8's stages up to
+the detailed route kept and the ECO, final and GDS stages run again (the
+ECO repeated eco-5). Its verdict is **SIGNOFF FAIL**: 25 checks pass,
+among them slack and electrical for the first time in a whole run, LVS,
+IR, clocks, crossings, equivalence, the bench, coverage and mutants. Three
+fail, each from the ECO's database being read from a DEF: grid (the filler's
+supply pins, which the final stage left unconnected), DRC (37 M3
+corner-to-corner spacings where two line ends exactly meet) and routing
+(232 corner-spacing pairs in the database, mostly between the ECO's new
+wiring and held wiring). The first two are fixed in the final and GDS
+stages since then, and on eco-5's database with those stages grid, LVS and
+DRC pass (run fix-1 in the same record); routing stays open. `runs/signoff.csv`
+is signoff-3's record.
 
 What is open:
 
+- **Routing**: 232 corner-spacing pairs in the routed database (43 on M2,
+  185 on M3, 4 on M4), 216 of them between the ECO's scratch-routed nets and
+  nets it held as special wiring, against which the router does not keep
+  corner spacing (pending row `yangtze_psr:routing`). DRC on the GDS, where the
+  GDS stage lengthens such ends on M2 and M3, passes (fix-1).
 - **Clock insertion** is 390.2 ps from the PLL pin against 350 ps, in every
   tree form tried (pending row `clock_insertion`).
-- A whole `make signoff` on the closed layout, and release 1.0.
+- A whole `make signoff` with the grid and DRC fixes, and release 1.0.
 
 The RTL was frozen at b4006fb and has changed three times since, each time with the
 sign-off report named in the commit: the completion unit's turn-slot read is
@@ -66,21 +77,21 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 
 | Target (from the requirements) | Measured | Run and commit | State |
 |---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | +55.3 ps at sign-off in every mode on eco-5's final database (+27.2 ps in the flow); +54.5 ps on pass-8's routed database before the ECO; +3.0 ps in signoff-2 | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2, 8abf40d with flow 434a39f | met (eco-5 slack check) |
-| Hold at SS and FF | +5.0 ps at FF, +16.4 ps at TT and +25.2 ps at SS in every mode (sign-off slack check on eco-5's final database, 72 of 72 items); -6.5 ps at FF on pass-8 before the ECO; -13.3 ps at FF in signoff-2 | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5 slack check, not yet in a whole sign-off run) |
-| Slew, capacitance and fanout limits | no pin over the slew or capacitance limit at SS, TT or FF (sign-off electrical check on eco-5's final database, 19 of 19 items); 208 slew pins at SS on pass-8 before the ECO, 647 in signoff-2 | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5 electrical check, not yet in a whole sign-off run) |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | +55.3 ps at sign-off in every mode on eco-5's final database (+27.2 ps in the flow); +54.5 ps on pass-8's routed database before the ECO; +3.0 ps in signoff-2 | eco-5 and signoff-3, 8abf40d with flow 26ff116 and a8994c8; pass-8; signoff-2, 8abf40d with flow 434a39f | met (signoff-3) |
+| Hold at SS and FF | +5.0 ps at FF, +16.4 ps at TT and +25.2 ps at SS in every mode (sign-off slack check on eco-5's final database, 72 of 72 items); -6.5 ps at FF on pass-8 before the ECO; -13.3 ps at FF in signoff-2 | eco-5 and signoff-3, 8abf40d with flow 26ff116 and a8994c8; pass-8; signoff-2 | met (signoff-3) |
+| Slew, capacitance and fanout limits | no pin over the slew or capacitance limit at SS, TT or FF (sign-off electrical check on eco-5's final database, 19 of 19 items); 208 slew pins at SS on pass-8 before the ECO, 647 in signoff-2 | eco-5 and signoff-3, 8abf40d with flow 26ff116 and a8994c8; pass-8; signoff-2 | met (signoff-3) |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
 | Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
 | North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
 | Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
 | Utilisation 52% (routed database) | 51.12% (`make targets` on eco-5's final database); 51.11% on pass-8's routed database; 50.29% on pass-7's | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5, not yet in a whole sign-off run) |
-| Signal routing M1 to M7, power on M8 and M9 | sign-off routing passes (6 of 6) on the database that keeps the router's patches; it failed 19 of 24 items on pass-7's final database, whose patches the extraction had dropped | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f; pass-7 sign-off run | met (signoff-2) |
-| DRC and LVS | sign-off DRC passes (3 of 3, 190 of 950 windows) and LVS passes (7 of 7) on the database that keeps the router's patches, with no metal added by the GDS stage | signoff-2, 8abf40d with flow 434a39f; patch-1, 8abf40d with 6bbf41f | met (signoff-2) |
+| Signal routing M1 to M7, power on M8 and M9 | sign-off routing fails 3 of 8 items on eco-5's layout: 232 corner-spacing pairs in the database, 216 of them between the ECO's new wiring and held wiring (signoff-3, fix-1); it passed 6 of 6 on pass-7's layout without new cells | signoff-3, 8abf40d with flow a8994c8; signoff-2, 8abf40d with flow 434a39f | open, listed |
+| DRC and LVS | LVS passes (7 of 7) in signoff-3 and fix-1; DRC failed on 37 M3 corner spacings in signoff-3 and passes (3 of 3) in fix-1 with the GDS stage's fix, not yet in a whole run | signoff-3 and fix-1, 8abf40d with flow a8994c8 and the fixes after it; signoff-2 | LVS met; DRC met in fix-1 |
 | SLVT at most 25% of cells | 10.78% on eco-5's final database (`make targets`); 11.04% in signoff-2 | eco-5, 8abf40d with flow 26ff116; signoff-2 | met |
-| Static IR drop within 2% (core and PLL rails) | sign-off ir check passes (3 of 3) on pass-7's routed database | signoff-2, 8abf40d with flow 434a39f; pass-7 sign-off run, 8abf40d | met |
+| Static IR drop within 2% (core and PLL rails) | sign-off ir check passes (3 of 3) on eco-5's layout and on pass-7's | signoff-3, 8abf40d with flow a8994c8; signoff-2 | met (signoff-3) |
 | Clock insertion at most 350 ps | 390.2 ps on eco-5's final database and on pass-8's route, 393.1 ps on pass-7's, for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2; pass-2, 86dba76 | missed, listed |
 | Clock skew at most 80 ps | 75.7 ps over 30,321 register and SRAM clock pins on eco-5's final database, after the ECO stage's trim of three clock gates (`make targets`, extracted SPEF); 80.6 ps on pass-8's route before it, 77.1 ps on pass-7's | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5) |
-| Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18) | signoff-2, 8abf40d with flow 434a39f; eco-1, 8abf40d | met |
+| Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18) | signoff-3, 8abf40d with flow a8994c8; signoff-2 | met (signoff-3) |
 | Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes on the final netlist | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
 | No control output unknown after reset | `make reset_x` passes | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
 | 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench) | bench-range, 744fd89 | met in simulation |
