@@ -120,8 +120,27 @@ so the routing check stays open (pending row ``yangtze_psr:routing``).
 The project's checks
 ====================
 
-The run went on to the hand-off views and their read-back, ``final_timing``,
-``scan_sim``, ``reset_x``, ``targets`` and ``picture``.
+The run went on to the project's checks, which took it to 2 h 35 min in
+all (make's exit status 2, from the sign-off failures and the target
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``views``, ``views_check``
+     - every check of the read-back passes (abstract, KLayout, GDS, supplies, PLL views, SPEF and models of SS, TT and FF, every model figure within 2.0 ps of the flat netlist's)
+   * - ``final_timing``
+     - func at SS: setup +55.3 ps, hold +25.2 ps; at FF: hold +5.0 ps; shift and capture: setup +4,490.4 ps at SS, hold +5.0 ps at FF, as sign-off reads them
+   * - ``scan_sim``
+     - all eight chains (3,810 and 3,811 flops) shift through, PASS
+   * - ``reset_x``
+     - RESET X PASS
+   * - ``targets``
+     - utilisation 51.12%, aspect 1.500, pin sides, SLVT 10.78% and clock skew 75.7 ps pass; clock insertion 390.2 ps fails (listed)
+   * - ``picture``
+     - ``runs/signoff_3_units.png``
 
 Result
 ======

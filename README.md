@@ -9,10 +9,11 @@ their stream in one grant, and a two-level deficit round-robin arbiter shares
 the block between queues. It is built flat in ASAP7 with 20 SRAM macros and a
 black-box PLL (`pll_800m`) in the south-east corner.
 
-![routed design of run pass-8: standard cells coloured by unit, SRAMs outlined, pin rows by interface, clock trunk from the PLL in the south-east corner](runs/pass_8_units.png)
+![routed design of run signoff-3: standard cells coloured by unit, SRAMs outlined, pin rows by interface, clock trunk from the PLL in the south-east corner](runs/signoff_3_units.png)
 
-The picture is the routed database of run pass-8 (8abf40d with flow
-05d645c), drawn by `make picture` on its final database: the payload runs from the packet
+The picture is the final database of the whole sign-off run signoff-3
+(8abf40d with flow a8994c8, pass-8's route with the ECO stage), drawn by
+`make picture` in that run: the payload runs from the packet
 buffer pins in the south through the staging SRAMs to the CXL pins in the
 north, and the control from the doorbell pins in the west through the
 context banks and the arbiter to the allocator and tag table in the east.
@@ -123,7 +124,7 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt_setup`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `grt_setup` routes globally and repairs slew and setup with the coupled wire capacitance of `flow/coupled_rc.tcl`, and `grt` repairs hold and writes the guides; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; the ECO stage extracts the routed database in a session of its own, since the extraction drops the router's patches (runs/patch-1.rst); `FLOW_ECO=0` passes the routed database on as it is, `1` makes threshold-voltage swaps only, which need no routing, and `2` (the default) also trims the clock skew by swaps on the earliest clock gates, repairs slew and hold with new cells, and routes the changed nets in a scratch session from the DEF that holds every other net as special wiring, except the nets whose M1 or M2 wiring lies over a new cell (`flow/eco_def.py`); on pass-8's database it routed 501 nets to 0 violations in 24 minutes at 27.6 GB (runs/eco-4.rst, runs/eco-5.rst). `make gds` writes the DEF's short wire ends as the database holds them, and adds M2 and M3 metal where via-only pads or line ends lack it, of which it found none once the patches were kept (runs/gds-1.rst, runs/patch-1.rst) and 146 on eco-5's database, which is read from the ECO's spliced DEF (runs/eco-5.rst) |
 | `make final_timing` | each mode at SS and FF in a session of its own, on the routed database and its SPEF, as sign-off times it |
 | `make views_check`, `make views_check_bad` | the hand-off views read back against the routed database and the flat netlist, and the same on a broken abstract and model, which must fail |
-| `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png`, `runs/pass_7_units.png` and `runs/pass_8_units.png` were made by it |
+| `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png`, `runs/pass_7_units.png`, `runs/pass_8_units.png` and `runs/signoff_3_units.png` were made by it |
 | `make views` | the hand-off views from the routed database: GDS, LEF abstract, one Liberty model a corner (one session each), netlist, SPEF and SDC |
 | `make scan_sim`, `make scan_sim_bad` | the scan shift simulation of the final netlist through all eight chains, and the same on a copy with a broken link, which must fail |
 | `make reset_x`, `make reset_x_bad` | the four-state reset simulation in Icarus, and the same on a copy with one reset removed, which must fail |
