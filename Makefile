@@ -99,9 +99,9 @@ $(OUT)/drt.odb: $(OUT)/grt.odb flow/drt.tcl
 eco: $(OUT)/eco.odb
 # The routed database's parasitics come from a session of its own (flow/extract.tcl), since the
 # extraction drops the router's patches from the database that it reads.
-# With FLOW_ECO=2 the changed nets are routed in a scratch session from the DEF, in which every other
-# net is held as special wiring, and their new wiring is spliced into the DEF that the database is
-# read from (flow/eco_def.py).
+# With FLOW_ECO=2 the changed nets, and the nets whose M1 or M2 wiring covers a new cell, are routed in
+# a scratch session from the DEF, in which every other net is held as special wiring, and their new
+# wiring is spliced into the DEF that the database is read from (flow/eco_def.py).
 ECO_ROUTE := flow/eco_def.py flow/eco_route.tcl flow/eco_db.tcl
 $(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl $(ECO_ROUTE)
 	$(FLOW_ENV) FLOW_DB=$(OUT)/drt.odb FLOW_SPEF=$(OUT)/eco_routed.spef $(OPENROAD) -log $(OUT)/eco_extract.log flow/extract.tcl
