@@ -112,9 +112,13 @@ The routing check finds the same corner pairs in the database itself. Of
 the 232, 216 are between a net that the ECO's scratch session routed and
 a net that it held, and 16 are between two held nets. The scratch session
 holds the nets as special wiring, against which the router keeps the
-LEF's spacing but not its corner spacing; the 16 between held nets were not
-traced, and pass-8's database before the ECO was not run through the
-routing check. The GDS stage's patches mend these corners in the GDS only,
+LEF's spacing but not its corner spacing. pass-8's final database, routed
+in one piece and taken through the ECO stage with swaps only, passes every
+rule item of the routing check (``signoff run --only routing``, own
+folder, 1,707 s; its one failing item was this record's new pending row,
+with nothing under it). So the 16 pairs between held nets also come from
+the ECO: the round trip through the DEF changes some held wiring, which
+was not traced further. The GDS stage's patches mend these corners in the GDS only,
 so the routing check stays open (pending row ``yangtze_psr:routing``).
 
 The project's checks
