@@ -101,7 +101,9 @@ eco: $(OUT)/eco.odb
 # extraction drops the router's patches from the database that it reads.
 # With FLOW_ECO=2 the changed nets, and the nets whose M1 or M2 wiring covers a new cell, are routed in
 # a scratch session from the DEF, in which every other net is held as special wiring, and their new
-# wiring is spliced into the DEF that the database is read from (flow/eco_def.py).
+# wiring is spliced into the DEF that the database is read from (flow/eco_def.py). The router keeps
+# no corner spacing against special wiring, so the new wiring's corners that stand too close to a
+# held net's are mended in the DEF by lengthening one of the two line ends.
 ECO_ROUTE := flow/eco_def.py flow/eco_route.tcl flow/eco_db.tcl
 $(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl $(ECO_ROUTE)
 	$(FLOW_ENV) FLOW_DB=$(OUT)/drt.odb FLOW_SPEF=$(OUT)/eco_routed.spef $(OPENROAD) -log $(OUT)/eco_extract.log flow/extract.tcl
@@ -111,7 +113,10 @@ $(OUT)/eco.odb: $(OUT)/drt.odb flow/eco.tcl flow/extract.tcl $(ECO_ROUTE)
 	  python3 flow/eco_def.py hold $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(OUT)/eco_grt.def $(OUT)/eco_hold.def \
 	    $(OUT)/eco_cells.txt $(OUT)/eco_freed.txt && \
 	  $(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco_route.log flow/eco_route.tcl && \
-	  python3 flow/eco_def.py splice $(OUT)/eco_grt.def $(OUT)/eco_routed_nets.def $(OUT)/eco.def $(OUT)/eco_freed.txt && \
+	  python3 flow/eco_def.py splice $(OUT)/eco_grt.def $(OUT)/eco_routed_nets.def $(OUT)/eco_spliced.def $(OUT)/eco_freed.txt \
+	    $(OUT)/eco_spliced.txt && \
+	  python3 flow/eco_def.py mend $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(OUT)/eco_spliced.def $(OUT)/eco.def \
+	    $(OUT)/eco_spliced.txt $(MACRO_LEFS) && \
 	  $(FLOW_ENV) $(OPENROAD) -log $(OUT)/eco_db.log flow/eco_db.tcl; \
 	fi
 
