@@ -407,6 +407,16 @@ clock tree and routing exist. Hold is at the fast corner.
      - 37 M3.S.6 in the GDS, 0 in fix-1; 232 corner-spacing pairs in the database
      - 20,699.9 (sign-off)
 
+   * - `eco-6`_
+     - 8abf40d, flow 096a77f
+     - signoff-3's ECO files: held nets as fixed regular wiring in the scratch route (stopped, DRT-1231 on held nets' pins, 38.6 GB at 20% of the first iteration); then the mend of the spliced DEF: 235 corner pairs (46 M2, 185 M3, 4 M4) lengthened, none left; the router's check_drc flags none of signoff-3's 232 pairs in 148 boxes around them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of signoff-3's 232 pairs (check_drc, boxes)
+     - n/a
+
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
 .. _place-b: place-b.rst
@@ -435,3 +445,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _eco-4: eco-4.rst
 .. _eco-5: eco-5.rst
 .. _signoff-3: signoff-3.rst
+.. _eco-6: eco-6.rst

@@ -110,7 +110,9 @@ Routing
 
 The routing check finds the same corner pairs in the database itself. Of
 the 232, 216 are between a net that the ECO's scratch session routed and
-a net that it held, and 16 are between two held nets. The scratch session
+a net that it held, and 16 are between two held nets. (Run eco-6 found
+that count wrong, since it read escaped names as other nets: every one of
+the 232 pairs has one routed net.) The scratch session
 holds the nets as special wiring, against which the router keeps the
 LEF's spacing but not its corner spacing. pass-8's final database, routed
 in one piece and taken through the ECO stage with swaps only, passes every
