@@ -1225,9 +1225,15 @@ centred on the core.
      - 325
      - 431
      - 106
+   * - Eight cells, routed and extracted, after the ECO stage's trim of
+       three clock gates (run eco-5)
+     - 314.5
+     - 390.2
+     - 75.7
 
 Arrivals are counted from the PLL pin, after its 60 ps source latency. The
-routed figures are in the README.
+last row is the final database's, so the insertion limit is missed by
+40.2 ps and the skew limit met with 4.3 ps to spare.
 
 Power grid
 ==========
@@ -1779,8 +1785,9 @@ Sizes and margins
      - 400 ps after the 38 ps of uncertainty
    * - Clock insertion
      - 355.4 ps at the tree stage and 431.4 ps after global route at the
-       latest register (run clock-3)
-     - 81.4 ps over the 350 ps limit; the stage budget is under Clock tree
+       latest register (run clock-3), 390.2 ps routed and extracted on the
+       final database (run eco-5)
+     - 40.2 ps over the 350 ps limit; the stage budget is under Clock tree
    * - Static drop
      - 1.63% on ``VSS`` and 1.59% on ``VDD`` at a 20 um bump pitch, estimated
        on pass-2's power (run grid-2)
