@@ -15,13 +15,10 @@ pass on the current RTL at 512, 1,024 and 1,536 tags (run bench-range). Flow
 checks are the project's floorplan check (``make check``), its checks of the
 routed database, and the placement and sign-off reports. Run records are in
 runs/. Placement figures come from run place-c, with ideal clocks. Routed
-figures come from run pass-2, whose TritonCTS tree has since been replaced,
-and from runs corr-1 and views-1 on its database. Figures that rest on the
-typical-only SRAM views are estimates. Four rows rest on routed figures that
-still miss (plan row 1 on the slack of the ready path, plan row 12 on the
-static drop, second review row 2 and changed plan row 8 on the arrival of
-``clk_core_out``), so they stay open until a routed run of the current tree
-and grid meets them.
+figures come from the final database of the whole sign-off run signoff-4
+(pass-8's route with the ECO stage), earlier ones from run pass-2 and from
+runs corr-1 and views-1 on its database. Figures that rest on the
+typical-only SRAM views are estimates.
 
 Plan review
 ===========
@@ -46,8 +43,10 @@ Plan review
        the slow corner, with the output flops in a band under the pins
      - ``backpressure`` (ready falling every other cycle), ``workload``
        (51.2 GB/s), the pin-to-enable path in place-c (232 ps, slack
-       +110.6 ps) and on pass-2's routed database in run corr-1 (slack
-       -72.8 ps with the TritonCTS tree)
+       +110.6 ps), on pass-2's routed database in run corr-1 (slack
+       -72.8 ps with the TritonCTS tree) and on the final database of
+       signoff-4 (201.6 ps from the pin, slack +30.8 ps in the final
+       stage's report; sign-off setup met in every mode)
    * - 2
      - A doorbell served between a pick and its open re-arms the queue. The
        open checks only enable and data, so a second pick opens a second turn
@@ -153,9 +152,11 @@ Plan review
      - Serious
      - Via stacks from each rail and SRAM stripe to vertical M9 straps, at
        most 8.36 um apart for each net, tied by M8
-     - Sign-off grid check (passed in runs signoff-1 and pass-2), the
-       floorplan check (no strap on M2 to M7), and the static drop check,
-       open at 17.4% on ``VDD`` and 8.2% on ``VSS`` at the SRAMs in pass-2
+     - Sign-off grid check (passed in runs signoff-1, pass-2 and
+       signoff-4), the floorplan check (no strap on M2 to M7), and the static
+       drop check, which missed at 17.4% on ``VDD`` and 8.2% on ``VSS`` at the
+       SRAMs in pass-2 and passes in signoff-4 (1.36% on ``VDD``,
+       1.66% on ``VSS``, 0.21% on ``VDD_PLL``)
    * - 13
      - A configuration write, or a ``refclk`` reset that restores it, relocks
        the PLL under a running core. After scan the register holds shift
@@ -221,11 +222,12 @@ Second review
      - Output ``clk_core_out``, taken after the test mux from a branch
        balanced with the port registers, constrained against them and
        named as the neighbours' clock in the integration notes
-     - Run views-1 on pass-2, where ``clk_core_out`` leaves 414 ps ahead of
+     - Run views-1 on pass-2, where ``clk_core_out`` left 414 ps ahead of
        the north port registers' mean at SS with the TritonCTS tree, and the
-       sign-off port skew (116.5 ps against 62.5 ps in pass-2). Open until a
-       routed run of the current tree. All bench runs clock the neighbours
-       from it
+       read-back of signoff-4's views, where it leaves 1.4 ps ahead of that
+       mean at SS (0.2 ps ahead at TT, 0.1 ps after it at FF). Sign-off port
+       skew 40.1 ps at SS against 62.5 ps (116.5 ps in pass-2). All bench runs
+       clock the neighbours from it
    * - 3
      - The waiting bits reserve no tags. A stream with many queues takes each
        returned tag and sets its bit again, so a stream with one queue can
@@ -367,8 +369,10 @@ cap, or in the pin counts.
        with the window given by the block's timing model
      - Run views-1 on pass-2 (``clk_core_out`` 414, 361 and 433 ps ahead of
        the north, south and west port registers at SS, and no core-clock
-       path in the timing model), with the rule in the integration notes.
-       Open until a routed run of the current tree, then chip integration
+       path in the timing model), and the read-back of signoff-4's views
+       (1.4, 24.6 and 16.3 ps ahead of those means at SS), with the
+       rule in the integration notes. The chip's distribution stays with chip
+       integration
    * - 9
      - The block's share of the round trip was given as about 10 cycles,
        while the last beat of a write leaves ``L + 13`` cycles after its

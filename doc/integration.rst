@@ -46,8 +46,8 @@ south-west corner of the die.
 Signals inside the block are routed on M1 to M7 and the supply grid uses M8
 and M9. The abstract blocks every layer from M1 to M9 over the whole outline,
 so the chip routes nothing across the block and reaches it only at its signal
-pins and its M9 supply pins. The routed database of run pass-2 has these
-figures, with a utilisation of 52.19%.
+pins and its M9 supply pins. The final database of the whole sign-off run
+signoff-4 has these figures, with a utilisation of 51.12%.
 
 Pins
 ====
@@ -60,9 +60,9 @@ Buses run in increasing bit order, west to east on the north and south edges
 and south to north on the east and west edges. The tables give the rows in
 that order, with the centre of the first and last pin of each group.
 
-The floorplan script places the rows by querying the ports. The routed
-database of run pass-2 and the floorplan of run pass-3 hold exactly these
-positions for all 1,418 pins.
+The floorplan script places the rows by querying the ports. The final
+database and the abstract of run signoff-4 hold exactly these positions for
+all 1,418 pins.
 
 .. list-table:: North edge, M5, 633 pins, centred on x = 187.1 um, above the data spine
    :header-rows: 1
@@ -263,11 +263,13 @@ regenerated for any grid. ``make bumps`` writes them from the power grid into
    * - ``VDD_PLL``
      - 1 bump, 9 feed points on three straps
 
-Run pass-2 measured the static drop on the earlier grid, with bumps at
-40 um, 16 um pads and straps of each net 6.4 um apart: 17.4% on ``VDD``,
-8.2% on ``VSS`` and 0.44% on ``VDD_PLL``. The core rails therefore miss the
-block's own limit, and no share is left for the chip. No run has yet
-measured the drop with the current feed points.
+Sign-off's static drop with these feed points, on the final database of
+run signoff-4 with its power figure of 118.6 mW and the SRAM and PLL powers
+of the requirements, is 1.36% (8.57 mV) on ``VDD`` and 1.66% (10.4 mV) on
+``VSS``, both at the 64x64 regfile of the arbiter's bitmap, and 0.21%
+(1.32 mV) on ``VDD_PLL``. The chip's own drop down to the bumps must
+therefore stay within 0.64% on ``VDD``, 0.34% on ``VSS`` and 1.79% on
+``VDD_PLL``, since the two drops add.
 
 Clocks
 ======
@@ -330,11 +332,10 @@ of the south and west edges adds to it for the packet buffer and the queue
 manager. The chip covers both by timing the three interfaces from the
 block's netlist and SPEF (see Timing model).
 
-The promise has not yet been met on a routed database. Run views-1 measured
-the TritonCTS tree of pass-2, which drives the port from its own branch at
-the test mux:
+The block keeps this promise on its final database. The read-back of the
+views in run signoff-4 gives, from the clock edge at ``u_pll/clk_out``:
 
-.. list-table:: Run views-1, pass-2, from the clock edge at ``u_pll/clk_out`` (ps)
+.. list-table:: Run signoff-4, final database (ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -343,33 +344,29 @@ the test mux:
      - TT
      - FF
    * - ``clk_core_out`` at the pin, earliest and latest
-     - 128.4, 135.8
-     - 97.6, 102.4
-     - 80.3, 83.9
+     - 299.8, 318.7
+     - 245.7, 260.4
+     - 217.4, 230.2
    * - North port registers, mean
-     - 549.6
-     - 429.8
-     - 361.9
+     - 320.1
+     - 260.5
+     - 230.2
    * - South port registers, mean
-     - 496.9
-     - 399.4
-     - 343.7
+     - 343.3
+     - 280.6
+     - 248.4
    * - West port registers, mean
-     - 568.9
-     - 455.5
-     - 391.1
+     - 335.0
+     - 275.4
+     - 244.8
 
-At SS ``clk_core_out`` therefore leaves 414 ps ahead of the north port
-registers (278 ps at FF), and 361 ps and 433 ps ahead of the south and west
-ones. Sign-off also holds the clock arrival at every port register within
-62.5 ps (5% of the period) of their mean at every corner, and pass-2's
-sign-off run gave 116.5 ps at SS.
-
-The tree of run clock-3 drives the pin from a leaf buffer beside it. On
-pass-3's placement after global route the pin switches 9.9 ps ahead of the
-north port registers' mean at SS and 8.4 ps ahead at TT, and the port
-registers lie within 34.6 ps of their mean. These are global-route figures;
-the promise stands as not yet measured on a routed database.
+At SS the latest edge at ``clk_core_out`` therefore leaves 1.4 ps ahead of
+the north port registers' mean (0.2 ps ahead at TT and 0.1 ps after it at
+FF), and 24.6 ps and 16.3 ps ahead of the south and west ones. Sign-off also
+holds the clock arrival at every port register within 62.5 ps (5% of the
+period) of their mean at every corner, and the port registers lie within
+40.1 ps of it at SS. The pin is driven from a leaf buffer of the tree beside
+it.
 
 Port timing
 ===========
@@ -538,8 +535,9 @@ high at 100 MHz. ``test_mode`` and ``scan_en`` must be low in functional
 operation. Every scan flop inverts, because the kit's scan flop has only an
 inverted output. Chain 7 ends on the ``refclk``-domain flops, so the only
 crossing in a chain runs from the core tree into the shorter ``refclk`` tree.
-In run pass-2 the chains held 3,648 or 3,647 flops each (29,182 in all), and
-the scan shift simulation passed through every chain.
+On the final database of run signoff-4 the chains hold 3,810 or 3,811 flops
+each (30,485 in all), and the scan shift simulation passes through every
+chain.
 
 Hand-off views
 ==============
@@ -556,11 +554,12 @@ constraints and each corner's model in a session of its own, and
      - Content
    * - ``yangtze_psr.gds``
      - Layout with fill cells. The SRAMs and the PLL are empty cells, since
-       their views are abstracts. The metal is the routed database's,
-       the router's patches included (run patch-1); the GDS stage's check
-       for via-only M2 pads under the minimum size and for line ends too
-       close at their corners adds metal only where it finds one, and
-       found none on pass-7's database with the patches kept
+       their views are abstracts. The metal is the routed database's, with
+       the router's patches (run patch-1) and the ECO stage's line-end
+       patches (run eco-6); the GDS stage's check for via-only M2 pads under
+       the minimum size and for line ends too close at their corners adds
+       metal only where it finds one, and found none on signoff-4's
+       database
    * - ``yangtze_psr.lef``
      - Abstract of the outline, with the 1,418 signal pins on M4 and M5, the
        supply pins on M9, and every layer from M1 to M9 blocked over the
@@ -599,15 +598,16 @@ at the PLL's output inside the block. The north, south and west interfaces,
 ``core_reset``, the scan ports and the latency of ``clk_core_out`` must
 therefore be timed at the top from the netlist and SPEF. The model also
 leaves out the test modes. It gives the late clock-to-output for the early
-one as well, so hold at the register master reads up to 19 ps optimistic at
-SS.
+one as well, so hold at the register master reads up to 37.3 ps optimistic
+at SS (23.8 ps at TT and 16.4 ps at FF).
 
-Run views-1 wrote the models from pass-2 and compared each with the flat
-netlist and its SPEF, at zero port delays and no external load. Every figure
-that a model holds agrees with the flat netlist's within 0.05 ps at each
-corner. The worst port of each kind:
+Run signoff-4 wrote the models from the final database and read each back
+against the flat netlist and its SPEF at the same corner, at zero port
+delays and no external load. Every figure that a model holds agrees with
+the flat netlist's within 0.1 ps, except the early clock-to-output above.
+The worst port of each kind:
 
-.. list-table:: Run views-1, pass-2, flat netlist (ps)
+.. list-table:: Run signoff-4, flat netlist (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -616,31 +616,31 @@ corner. The worst port of each kind:
      - TT
      - FF
    * - Setup at the pin (``ref_rst_n`` recovery)
-     - 54.0
-     - 49.7
-     - 49.1
-   * - Hold at the pin
-     - 119.6
-     - 86.0
-     - 71.0
+     - -52.0
+     - -18.3
+     - 1.5
+   * - Hold at the pin (``reg_addr[6]``)
+     - 192.5
+     - 146.5
+     - 119.2
    * - Clock to output, late
-     - 478.1
-     - 383.2
-     - 330.3
+     - 738.4
+     - 504.2
+     - 392.0
    * - Clock to output, early
-     - 228.6
-     - 163.5
-     - 125.7
+     - 567.5
+     - 399.6
+     - 303.6
    * - Clock to output, early, as the model gives it
-     - 246.5
-     - 175.2
-     - 134.4
+     - 595.3
+     - 417.4
+     - 316.0
    * - ``refclk`` latency, minimum and maximum
-     - 6.3, 162.9
-     - 6.3, 118.2
-     - 6.4, 93.6
+     - 28.5, 304.8
+     - 21.4, 223.2
+     - 17.6, 175.8
 
-At SS the register port's data inputs need -82.0 to -36.7 ps of setup and
-73.4 to 119.6 ps of hold at the pins, and the late clock-to-output is that of
-``scan_out[7]``. Pass-2 shared one extraction across the three corners, and
-the SRAM views are typical only, so these figures are estimates.
+At SS the register port's data inputs need -137.6 to -93.9 ps of setup and
+151.8 to 192.5 ps of hold at the pins. The late clock-to-output at SS is
+that of ``reg_rdata[23]``, and at FF that of ``scan_out[7]``. The SRAM views
+are typical only, so these figures are estimates.
