@@ -1226,7 +1226,7 @@ centred on the core.
      - 431
      - 106
    * - Eight cells, routed and extracted, after the ECO stage's trim of
-       three clock gates (run eco-5)
+       three clock gates (runs eco-5 and signoff-4)
      - 314.5
      - 390.2
      - 75.7
@@ -1438,7 +1438,10 @@ SRAMs stay under 8 mV at 20 um, the logic under 5 mV. The bumps are placed at
 20 um, the only one of these pitches that meets the limit on both nets, with
 2.4 mV to spare. These figures are estimates, because the SRAM power rests on
 typical-only views and the placement is pass-2's. ``VDD_PLL`` drops 0.9 mV
-(0.14%) at its single pad.
+(0.14%) at its single pad. On the final database, sign-off's drop with the
+20 um bumps and its power figure of 118.6 mW is 8.57 mV (1.36%) on ``VDD``,
+10.4 mV (1.66%) on ``VSS`` and 1.32 mV (0.21%) on ``VDD_PLL``, the core's
+worst again at the 64x64 regfile (run signoff-4).
 
 Model checking
 ==============
@@ -1786,9 +1789,11 @@ Sizes and margins
    * - Clock insertion
      - 355.4 ps at the tree stage and 431.4 ps after global route at the
        latest register (run clock-3), 390.2 ps routed and extracted on the
-       final database (run eco-5)
+       final database (runs eco-5 and signoff-4)
      - 40.2 ps over the 350 ps limit; the stage budget is under Clock tree
    * - Static drop
      - 1.63% on ``VSS`` and 1.59% on ``VDD`` at a 20 um bump pitch, estimated
-       on pass-2's power (run grid-2)
-     - 0.37% of 0.63 V (2.4 mV) at the 64x64 regfile, the worst node
+       on pass-2's power (run grid-2); 1.66% and 1.36% on the final database
+       (run signoff-4)
+     - 0.34% of 0.63 V (2.2 mV) at the 64x64 regfile, the worst node, on
+       the final database
