@@ -417,6 +417,26 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 of signoff-3's 232 pairs (check_drc, boxes)
      - n/a
 
+   * - `signoff-4`_
+     - 8abf40d, flow 096a77f
+     - whole ``make signoff THREADS=12`` in a fresh clone, pass-8's stages to the detailed route kept; ECO as eco-5 with the corner mend (235 pairs); every design check passes (27); SIGNOFF FAIL on one item, the routing pending row that the run made stale; targets miss only clock insertion (390.2 ps)
+     - +55.3 (sign-off)
+     - 0
+     - +5.0 ps at sign-off (FF)
+     - 0
+     - 0 (DRC and routing checks)
+     - 20,699.9 (sign-off)
+
+   * - `signoff-5`_
+     - 8abf40d, flow fa3df6d (as 096a77f)
+     - ``signoff run --release`` on signoff-4's final database and GDS, in a fresh clone without the routing pending row: SIGNOFF PASS, 29 checks pass, the release bars and the record agree; clock insertion stays a project row
+     - +55.3 (sign-off)
+     - 0
+     - +5.0 ps at sign-off (FF)
+     - 0
+     - 0 (DRC and routing checks)
+     - 20,699.9 (sign-off)
+
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
 .. _place-b: place-b.rst
@@ -446,3 +466,5 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _eco-5: eco-5.rst
 .. _signoff-3: signoff-3.rst
 .. _eco-6: eco-6.rst
+.. _signoff-4: signoff-4.rst
+.. _signoff-5: signoff-4.rst

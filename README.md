@@ -9,10 +9,10 @@ their stream in one grant, and a two-level deficit round-robin arbiter shares
 the block between queues. It is built flat in ASAP7 with 20 SRAM macros and a
 black-box PLL (`pll_800m`) in the south-east corner.
 
-![routed design of run signoff-3: standard cells coloured by unit, SRAMs outlined, pin rows by interface, clock trunk from the PLL in the south-east corner](runs/signoff_3_units.png)
+![routed design of run signoff-4: standard cells coloured by unit, SRAMs outlined, pin rows by interface, clock trunk from the PLL in the south-east corner](runs/signoff_4_units.png)
 
-The picture is the final database of the whole sign-off run signoff-3
-(8abf40d with flow a8994c8, pass-8's route with the ECO stage), drawn by
+The picture is the final database of the whole sign-off run signoff-4
+(RTL 8abf40d, flow 096a77f: pass-8's route with the ECO stage), drawn by
 `make picture` in that run: the payload runs from the packet
 buffer pins in the south through the staging SRAMs to the CXL pins in the
 north, and the control from the doorbell pins in the west through the
@@ -25,49 +25,48 @@ interface*, integration notes and the design review table).
 
 ## Status
 
-The design is **not signed off**. Release 1.0 has not been made: no
-`signoff run --release` was run, because a miss stands.
+The design is **not signed off**: clock insertion misses its target
+(390.2 ps from the PLL pin against 350 ps), and stays listed in
+`signoff/pending` after the four tree forms of runs clock-2 and clock-3.
+Every check of the sign-off command passes on the final database.
 
-The best layout is run eco-5 (`runs/eco-5.rst`): pass-8's routed database
-(RTL 8abf40d, flow to the detailed route 05d645c, `runs/pass-8.rst`) through
-the ECO stage of 26ff116 with `FLOW_ECO=2`, the default since 54025e7. The
-ECO stage trims the clock skew by threshold-voltage swaps on three clock
-gates, repairs slew and hold with 33 and 27 new buffers on the routed
-database's own extraction, and routes the 501 changed nets in a scratch
-session that holds every other net as it is; the route ends with 0
-violations in 24 minutes. On its final database, `signoff run --only
-slack,electrical` passes both checks (72 of 72 and 19 of 19 items): setup
-+55.3 ps at SS, hold +5.0 ps at FF, no pin over the slew limit. `make
-targets` meets utilisation (51.12%), SLVT share (10.78%) and clock skew
-(75.7 ps), and misses clock insertion (390.2 ps against 350 ps), which
-stays listed in `signoff/pending` after the four tree forms of runs
-clock-2 and clock-3.
+The figures below come from signoff-4 (`runs/signoff-4.rst`), one whole
+`make signoff THREADS=12` in a fresh clone at 096a77f, with pass-8's stages
+up to the detailed route kept (RTL 8abf40d, flow to the detailed route
+05d645c, `runs/pass-8.rst`) and the ECO, final and GDS stages run again.
+The ECO stage trims the clock skew by threshold-voltage swaps on three
+clock gates, repairs slew and hold with 33 and 27 new buffers on the
+routed database's own extraction, routes the 501 changed nets in a scratch
+session, and mends the 235 line-end pairs of that route that stood closer
+than the corner spacing to held wiring (`runs/eco-6.rst`). In signoff-4
+every check of the design passes: slack (72 of 72, setup +55.3 ps at SS,
+hold +5.0 ps at FF), electrical, clocks, routing (0 violations, 0 shorts,
+0 opens), DRC, LVS, grid, IR, crossings, equivalence, the bench, coverage
+and mutants. Its verdict is nevertheless **SIGNOFF FAIL**, on one item: the
+pending row for routing, which the run itself made stale. The row was
+removed in fa3df6d. The project's checks of that run pass (`final_timing`,
+`views_check`, `scan_sim`, `reset_x`), and `targets` misses only clock
+insertion. `runs/signoff.csv` is signoff-4's record.
 
-The latest whole sign-off run is signoff-3 (`runs/signoff-3.rst`): `make
-signoff THREADS=12` in a fresh clone at a8994c8, with pass-8's stages up to
-the detailed route kept and the ECO, final and GDS stages run again (the
-ECO repeated eco-5). Its verdict is **SIGNOFF FAIL**: 25 checks pass,
-among them slack and electrical for the first time in a whole run, LVS,
-IR, clocks, crossings, equivalence, the bench, coverage and mutants. Three
-fail, each from the ECO's database being read from a DEF: grid (the filler's
-supply pins, which the final stage left unconnected), DRC (37 M3
-corner-to-corner spacings where two line ends exactly meet) and routing
-(232 corner-spacing pairs in the database, mostly between the ECO's new
-wiring and held wiring). The first two are fixed in the final and GDS
-stages since then, and on eco-5's database with those stages grid, LVS and
-DRC pass (run fix-1 in the same record); routing stays open. `runs/signoff.csv`
-is signoff-3's record.
+Release 1.0 is tagged `v1.0`, at the commit that records the release run
+signoff-5. That run, `signoff run --release` in a fresh clone at fa3df6d on
+signoff-4's final database and GDS, gives **SIGNOFF PASS** (29 checks,
+the release bars applied and the figures equal to the record). The
+design, flow and constraint files of fa3df6d and of the release commit are
+those of signoff-4's 096a77f; the commits between them change documents,
+run records and the pending list only. No whole `make signoff` was run at
+the release commit itself. The release is not a sign-off of the design,
+because the project's own `targets` check misses clock insertion.
 
 What is open:
 
-- **Routing**: 232 corner-spacing pairs in the routed database (43 on M2,
-  185 on M3, 4 on M4), 216 of them between the ECO's scratch-routed nets and
-  nets it held as special wiring, against which the router does not keep
-  corner spacing (pending row `yangtze_psr:routing`). DRC on the GDS, where the
-  GDS stage lengthens such ends on M2 and M3, passes (fix-1).
 - **Clock insertion** is 390.2 ps from the PLL pin against 350 ps, in every
-  tree form tried (pending row `clock_insertion`).
-- A whole `make signoff` with the grid and DRC fixes, and release 1.0.
+  tree form tried (pending row `clock_insertion`; specification, Clock
+  tree, for the stage budget that limits it).
+- Two control-logic mutants (96, the dropped-beat counter's saturation,
+  and 101, the allocator's return order) survive and have not been
+  analysed, so they have no better test yet (`runs/mutants.rst`). The
+  sign-off mutants check passes with them (90% in control logic).
 
 The RTL was frozen at b4006fb and has changed three times since, each time with the
 sign-off report named in the commit: the completion unit's turn-slot read is
@@ -77,32 +76,32 @@ and the turn slots' flag gates take the lowest pending slot as a one-hot
 word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 
 | Target (from the requirements) | Measured | Run and commit | State |
-|---|---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with OCV | +55.3 ps at sign-off in every mode on eco-5's final database (+27.2 ps in the flow); +54.5 ps on pass-8's routed database before the ECO; +3.0 ps in signoff-2 | eco-5 and signoff-3, 8abf40d with flow 26ff116 and a8994c8; pass-8; signoff-2, 8abf40d with flow 434a39f | met (signoff-3) |
-| Hold at SS and FF | +5.0 ps at FF, +16.4 ps at TT and +25.2 ps at SS in every mode (sign-off slack check on eco-5's final database, 72 of 72 items); -6.5 ps at FF on pass-8 before the ECO; -13.3 ps at FF in signoff-2 | eco-5 and signoff-3, 8abf40d with flow 26ff116 and a8994c8; pass-8; signoff-2 | met (signoff-3) |
-| Slew, capacitance and fanout limits | no pin over the slew or capacitance limit at SS, TT or FF (sign-off electrical check on eco-5's final database, 19 of 19 items); 208 slew pins at SS on pass-8 before the ECO, 647 in signoff-2 | eco-5 and signoff-3, 8abf40d with flow 26ff116 and a8994c8; pass-8; signoff-2 | met (signoff-3) |
+| --- | --- | --- | --- |
+| 800 MHz at SS, 0.63 V, 100 C with OCV | setup +55.3 ps at sign-off in every mode (+27.2 ps in the flow's final report); +3.0 ps in signoff-2 | signoff-4, 8abf40d with flow 096a77f; signoff-2, 8abf40d with flow 434a39f | met |
+| Hold at SS and FF | +5.0 ps at FF, +16.4 ps at TT and +25.2 ps at SS in every mode (sign-off slack check, 72 of 72 items); -13.3 ps at FF in signoff-2 | signoff-4, 8abf40d with flow 096a77f; signoff-2 | met |
+| Slew, capacitance and fanout limits | no pin over the slew or capacitance limit at SS, TT or FF (sign-off electrical check, 19 of 19 items); 647 slew pins in signoff-2 | signoff-4, 8abf40d with flow 096a77f; signoff-2 | met |
 | Flow timing equal to sign-off on one routed database | setup and hold WNS equal to 0.1 ps, same worst paths (corr-1); pass-7: setup -51.4 ps and hold -13.3 ps in func at FF in both, same worst paths; eco-1: hold -13.3 ps in both | corr-1, 18bdf24; pass-7 and eco-1, 8abf40d | met |
-| Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes | pass-2, 86dba76 | met |
-| North ready to clock-gate enable, about 245 ps | met: every setup path at SS passes at sign-off in run eco-1 | eco-1, 8abf40d with 5893d97 | met (eco-1) |
-| Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500), inside the locked die area and aspect goals | pass-2, 86dba76 | met |
-| Utilisation 52% (routed database) | 51.12% (`make targets` on eco-5's final database); 51.11% on pass-8's routed database; 50.29% on pass-7's | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5, not yet in a whole sign-off run) |
-| Signal routing M1 to M7, power on M8 and M9 | sign-off routing fails 3 of 8 items on eco-5's layout: 232 corner-spacing pairs in the database, 216 of them between the ECO's new wiring and held wiring (signoff-3, fix-1); it passed 6 of 6 on pass-7's layout without new cells | signoff-3, 8abf40d with flow a8994c8; signoff-2, 8abf40d with flow 434a39f | open, listed |
-| DRC and LVS | LVS passes (7 of 7) in signoff-3 and fix-1; DRC failed on 37 M3 corner spacings in signoff-3 and passes (3 of 3) in fix-1 with the GDS stage's fix, not yet in a whole run | signoff-3 and fix-1, 8abf40d with flow a8994c8 and the fixes after it; signoff-2 | LVS met; DRC met in fix-1 |
-| SLVT at most 25% of cells | 10.78% on eco-5's final database (`make targets`); 11.04% in signoff-2 | eco-5, 8abf40d with flow 26ff116; signoff-2 | met |
-| Static IR drop within 2% (core and PLL rails) | sign-off ir check passes (3 of 3) on eco-5's layout and on pass-7's | signoff-3, 8abf40d with flow a8994c8; signoff-2 | met (signoff-3) |
-| Clock insertion at most 350 ps | 390.2 ps on eco-5's final database and on pass-8's route, 393.1 ps on pass-7's, for the tree of clock-3 (`make targets`, extracted SPEF); 781.3 ps routed with the TritonCTS tree | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2; pass-2, 86dba76 | missed, listed |
-| Clock skew at most 80 ps | 75.7 ps over 30,321 register and SRAM clock pins on eco-5's final database, after the ECO stage's trim of three clock gates (`make targets`, extracted SPEF); 80.6 ps on pass-8's route before it, 77.1 ps on pass-7's | eco-5, 8abf40d with flow 26ff116; pass-8; signoff-2 | met (eco-5) |
-| Port skew (sign-off clocks check, 62.5 ps) and clock pin slew | sign-off clocks check passes (18 of 18) | signoff-3, 8abf40d with flow a8994c8; signoff-2 | met (signoff-3) |
-| Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes on the final netlist | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
-| No control output unknown after reset | `make reset_x` passes | signoff-2, 8abf40d with flow 434a39f; pass-2, 86dba76 | met |
-| 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench) | bench-range, 744fd89 | met in simulation |
-| Coverage 90% of lines and branches | coverage passes in sign-off | pass-6, a565e0f | met |
-| Mutants (85% over all modules, 70% in control logic) | 27 of 30 and 18 of 20 (runs/mutants.rst); sign-off mutants check passes | pass-6, a565e0f | met |
+| Setup 38 ps, hold 8 ps uncertainty | in every mode's SDC; the sign-off sdc check passes (30 of 30) | signoff-4, 8abf40d with flow 096a77f; pass-2, 86dba76 | met |
+| North ready to clock-gate enable, about 245 ps | 201.6 ps from the pin, slack +30.8 ps (final stage's report); every setup path at SS passes at sign-off | signoff-4, 8abf40d with flow 096a77f | met |
+| Outline 3:2, wide edges north and south | die 374.220 x 249.480 um (1.500, 93,360 um2), inside the locked die area and aspect goals (goals 4 of 4) | signoff-4, 8abf40d with flow 096a77f; pass-2, 86dba76 | met |
+| Utilisation 52% (routed database) | 51.12% (sign-off's figure and `make targets`, within 51% to 53%) | signoff-4, 8abf40d with flow 096a77f | met |
+| Signal routing M1 to M7, power on M8 and M9 | sign-off routing: 0 rule violations, 0 shorts, 0 of 115,827 signal nets open, no net above M7 or supply above M9; its one failing item is the pending row that the run made stale, removed in fa3df6d. 232 corner-spacing pairs in signoff-3, before the ECO stage's mend (eco-6) | signoff-4, 8abf40d with flow 096a77f; signoff-3, a8994c8 | met |
+| DRC and LVS | DRC passes (3 of 3, no marker in the rules it judges) and LVS passes (7 of 7); 37 M3.S.6 in signoff-3 | signoff-4, 8abf40d with flow 096a77f; signoff-3 | met |
+| SLVT at most 25% of cells | 10.78% (`make targets`) | signoff-4, 8abf40d with flow 096a77f | met |
+| Static IR drop within 2% (core and PLL rails) | 1.36% on `VDD`, 1.66% on `VSS`, 0.21% on `VDD_PLL` (sign-off ir check, 3 of 3) | signoff-4, 8abf40d with flow 096a77f | met |
+| Clock insertion at most 350 ps | 390.2 ps from the PLL pin at the latest register (`make targets`, extracted SPEF), for the tree of clock-3; 781.3 ps routed with the TritonCTS tree | signoff-4, 8abf40d with flow 096a77f; pass-2, 86dba76 | missed, listed |
+| Clock skew at most 80 ps | 75.7 ps over 30,321 register and SRAM clock pins, after the ECO stage's trim of three clock gates (`make targets`, extracted SPEF); 80.6 ps on pass-8's route before it | signoff-4, 8abf40d with flow 096a77f; pass-8 | met |
+| Port skew (sign-off clocks check, 62.5 ps) and clock pin slew (60 ps at TT) | 40.1 ps at SS over 1,268 port registers, clock pin slew 50.7 ps at TT (clocks check, 18 of 18) | signoff-4, 8abf40d with flow 096a77f | met |
+| Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes through every chain of the final netlist | signoff-4, 8abf40d with flow 096a77f | met |
+| No control output unknown after reset | `make reset_x` passes | signoff-4, 8abf40d with flow 096a77f | met |
+| 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench and goal) | signoff-4, 8abf40d with flow 096a77f; bench-range, 744fd89 | met in simulation |
+| Coverage 90% of lines and branches | 99.7% of lines and 99.5% of branches (sign-off coverage check) | signoff-4, 8abf40d with flow 096a77f | met |
+| Mutants (85% over all modules, 70% in control logic) | 90% and 90% (sign-off mutants check); of the five survivors, three are argued equivalent or unobservable in runs/mutants.rst and two in control logic (96, 101) are not yet analysed and have no better test | signoff-4, 8abf40d with flow 096a77f; pass-6, a565e0f | met |
 | Completion to grant within 6 cycles | latency run passes, offsets unchanged by the pipeline stage | sign-off bench, 744fd89 | met in simulation |
 | Pool stress run, every stream progressing | passes at 512, 1,024 and 1,536 tags | bench-range, 744fd89 | met in simulation |
-| Size about 48,000 cells (locked 96,000) | 95,003 after synthesis, 107,538 routed | pass-6, a565e0f | over the estimate; the synthesised count is inside the locked size |
+| Size about 48,000 cells (locked 96,000) | 95,756 cells in the synthesised netlist (88,846 without buffers and ties, inside the size check's bar), 112,642 placed | signoff-4, 8abf40d with flow 096a77f | over the estimate; inside the locked size |
 | Bench at `NUM_TAGS` = 512 and 1,536 (`make bench_512`, `make bench_1536`) | all 11 runs pass at 512, 1,024 and 1,536; 25.89 GB/s at 512 tags, at the turn-slot bound of 25.9 GB/s | bench-range, 744fd89 | met |
-| Hand-off views read back | 40 of 40 checks pass, every model figure within 2.0 ps of the flat routed design (`make views_check`); within 0.05 ps on pass-2 | signoff-2, 8abf40d with flow 434a39f; views-1, eff6873 | met (signoff-2) |
+| Hand-off views read back | 40 of 40 checks pass (`make views_check`), every figure of each corner's model within 0.1 ps of the flat routed design but the early clock-to-output, which the model gives from the late table | signoff-4, 8abf40d with flow 096a77f; views-1, eff6873 | met |
 
 Every slack is an estimate: the fakeram macros have typical views only. The
 runs are recorded in `runs/`.
@@ -124,7 +123,7 @@ KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make synth`, `floorplan`, `scan`, `pdn`, `gplace`, `stitch`, `place`, `cts`, `post_cts`, `grt_setup`, `grt`, `drt`, `eco`, `final`, `gds` | one flow stage each, every stage saved as a database under `build/flow/`; `grt_setup` routes globally and repairs slew and setup with the coupled wire capacitance of `flow/coupled_rc.tcl`, and `grt` repairs hold and writes the guides; `FLOW_GRT_REPAIR=0` leaves out the repair after global route; the ECO stage extracts the routed database in a session of its own, since the extraction drops the router's patches (runs/patch-1.rst); `FLOW_ECO=0` passes the routed database on as it is, `1` makes threshold-voltage swaps only, which need no routing, and `2` (the default) also trims the clock skew by swaps on the earliest clock gates, repairs slew and hold with new cells, and routes the changed nets in a scratch session from the DEF that holds every other net as special wiring, except the nets whose M1 or M2 wiring lies over a new cell (`flow/eco_def.py`); on pass-8's database it routed 501 nets to 0 violations in 24 minutes at 27.6 GB (runs/eco-4.rst, runs/eco-5.rst). The router keeps no corner spacing against special wiring, so the stage then lengthens one of the two line ends wherever a new corner stands diagonally closer than the LEF's corner spacing to another net's (235 pairs on pass-8's database, runs/eco-6.rst). `make gds` writes the DEF's short wire ends as the database holds them, and adds M2 and M3 metal where via-only pads or line ends lack it, of which it found none once the patches were kept (runs/gds-1.rst, runs/patch-1.rst) and 146 on eco-5's database, which is read from the ECO's spliced DEF (runs/eco-5.rst) |
 | `make final_timing` | each mode at SS and FF in a session of its own, on the routed database and its SPEF, as sign-off times it |
 | `make views_check`, `make views_check_bad` | the hand-off views read back against the routed database and the flat netlist, and the same on a broken abstract and model, which must fail |
-| `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png`, `runs/pass_7_units.png`, `runs/pass_8_units.png` and `runs/signoff_3_units.png` were made by it |
+| `make picture` | the layout picture of the routed database (`build/flow/layout.png`); `runs/pass_2_units.png`, `runs/pass_7_units.png`, `runs/pass_8_units.png`, `runs/signoff_3_units.png` and `runs/signoff_4_units.png` were made by it |
 | `make views` | the hand-off views from the routed database: GDS, LEF abstract, one Liberty model a corner (one session each), netlist, SPEF and SDC |
 | `make scan_sim`, `make scan_sim_bad` | the scan shift simulation of the final netlist through all eight chains, and the same on a copy with a broken link, which must fail |
 | `make reset_x`, `make reset_x_bad` | the four-state reset simulation in Icarus, and the same on a copy with one reset removed, which must fail |
