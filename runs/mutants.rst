@@ -64,3 +64,72 @@ hung). Both draws pass.
 
 The control-logic survivors 96 (the dropped-beat counter's saturation) and
 101 (the allocator's return order) were not analysed.
+
+Survivors 96 and 101
+====================
+
+Survivor 96 (``psr_staging.sv`` line 92, ``cnt_dropped_beat != 16'hffff``
+stuck at 1) lets ``DROPPED_BEAT_COUNT`` wrap, where the interface
+specification (section Registers) gives a saturating count. The errors run
+now ends by driving packet buffer beats with no read outstanding until the
+counter should read 0xFFFF, reading it, driving five beats more and reading
+it again, 65,540 beats in all. On the RTL the run prints::
+
+   errors: DROPPED_BEAT_COUNT reads 0xffff after 65540 beats with no read outstanding
+   BENCH PASS
+
+A bench built from a copy of the RTL with the mutant applied by hand fails
+the same run at the second read::
+
+   BENCH FAIL register 0x0018 (queue 1031, stream 7) reads 0x00000004, expected 0x0000ffff under mask 0xffffffff (cycle 92556, 116330000)
+   errors: DROPPED_BEAT_COUNT reads 0x0004 after 65540 beats with no read outstanding
+   BENCH FAIL errors: 1 checks failed
+
+The check lengthens the errors run from 34 us to 116 us of simulated time.
+``signoff run signoff/yangtze_psr.toml --only bench`` passed all eleven runs
+with the check in place (15 of 15 items), with ``rtl_simulation_s`` at
+19.9 s, and at 25.1 s in an earlier pass on a busier machine. The
+bench before the change, built with the same Verilator command and run by
+hand, also passed all eleven runs, in 17.2 s of wall time on a shared machine.
+
+Survivor 101 (``psr_pool_allocator.sv`` line 172, ``other_waited`` inverted
+in ``other_pending && other_waited``) turns the entry order of the stream
+pipeline around. A load, write-back, release or register operation then
+always enters ahead of a credit return, where the specification (section
+Turns and grants) gives the return priority. The counts come out the same in
+either order, because the update stage forwards in both directions. The
+allocator pipeline model (specification, section Allocator pipeline) lets a
+return enter before or after a load or write-back and keeps the counts, but
+it does not cover releases and register operations. Only the cycle in which
+the credits are back changes, and a return is held only while other
+operations are offered in consecutive cycles. The interface specification
+(section Pools) promises the credits to a grant by cycle 6, and since grants
+are not seen at the ports, it is checked through a doorbell, as the latency
+run does. There the first turn still takes the returned credits with its
+doorbell 18 cycles before the completion (newly loaded stream) and 22 cycles
+before it (held stream), so that check has more than 20 cycles of slack::
+
+   latency: newly loaded stream, doorbell offset:writes in the first turn 6:1 2:1 -2:1 -6:1 -10:1 -14:1 -18:1 -22:0
+   latency:         held stream, doorbell offset:writes in the first turn 6:2 2:2 -2:2 -6:2 -10:2 -14:2 -18:2 -22:2 -26:1
+
+The mutant can also lower ``cxl_cpl_ready`` a cycle earlier while returns
+queue, but the interface lets the block's readies fall in any cycle. No test
+was added for it. The argument was made by reading the RTL and the
+specification, not by a proof, and the longest run of other operations that
+can hold a return was not bounded. A test that meets a grant request of a
+running turn in cycle 6 with a return held by a release and a register
+operation in consecutive cycles might see the mutant, and was not written.
+
+``signoff run signoff/yangtze_psr.toml --only mutants -j 2`` with the new
+check caught 27 of 30 over all modules (90%, one more replaced as
+equivalent) and 19 of 20 in control logic (95%). Mutant 96 is caught by the
+errors run, and 101 is the one control-logic survivor left. The survivors
+over all modules are 3, 9 and 12, as before. This run was started before the
+check's last line was changed to print the count read back instead of a
+fixed 0xFFFF, which changes no verdict::
+
+   96,control,caught,test=errors,"rtl/psr_staging.sv:92: 'cnt_dropped_beat != 16'hffff' stuck at 1, in the logic of u_staging.cnt_dropped_beat"
+   101,control,survived,,"rtl/psr_pool_allocator.sv:172: u_pool_allocator.other_waited inverted in 'other_pending && other_waited', in the logic of u_pool_allocator.take_return"
+
+Coverage, gate-level simulation and the rest of sign-off were not run on the
+changed bench.

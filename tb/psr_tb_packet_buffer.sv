@@ -59,8 +59,8 @@ module psr_tb_packet_buffer (
     return data;
   endfunction
 
-  task automatic inject_beat();
-    spurious++;
+  task automatic inject_beat(int count = 1);
+    spurious += count;
   endtask
 
   always @(negedge clk) begin

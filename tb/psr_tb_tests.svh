@@ -785,6 +785,31 @@
     if (model.stale_count != 4 + storm_count)
       fail($sformatf("expected %0d stale completions in the model, counted %0d", 4 + storm_count, model.stale_count));
     context_address_check();
+    dropped_beat_saturation();
+  endtask
+
+  // the counter is taken to 0xFFFF and then given five beats more, so a counter that wraps
+  // reads 4 at the end and one that stops short of 0xFFFF fails the first read.
+  task automatic dropped_beat_saturation();
+    int to_full;
+    logic [31:0] count;
+    to_full = 16'hFFFF - model.dropped_beat_count;
+    u_pb.inject_beat(to_full);
+    while (u_pb.spurious != 0)
+      core_cycles(256);
+    core_cycles(100);
+    repeat (to_full)
+      model.dropped_beat();
+    check_reg(REG_DROPPED_BEAT_COUNT);
+
+    u_pb.inject_beat(5);
+    core_cycles(100);
+    repeat (5)
+      model.dropped_beat();
+    reg_read_check(REG_DROPPED_BEAT_COUNT, 1, count);
+    if (model.dropped_beat_count != 16'hFFFF)
+      fail($sformatf("model dropped-beat count %0d after %0d beats", model.dropped_beat_count, to_full + 6));
+    $display("errors: DROPPED_BEAT_COUNT reads 0x%04h after %0d beats with no read outstanding", count[15:0], to_full + 6);
   endtask
 
   // queue q sits in bank q[2:0] at word q[10:3], so word 0 and every one-bit word of each bank get their own PASID

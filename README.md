@@ -63,10 +63,11 @@ What is open:
 - **Clock insertion** is 390.2 ps from the PLL pin against 350 ps, in every
   tree form tried (pending row `clock_insertion`; specification, Clock
   tree, for the stage budget that limits it).
-- Two control-logic mutants (96, the dropped-beat counter's saturation,
-  and 101, the allocator's return order) survive and have not been
-  analysed, so they have no better test yet (`runs/mutants.rst`). The
-  sign-off mutants check passes with them (90% in control logic).
+- The control-logic mutant 101 (the allocator's return order) survives
+  with no test: it only moves the cycle in which returned credits are back,
+  which the ports do not show within the promised six cycles, an argument
+  made by reading, not a proof (`runs/mutants.rst`). Survivor 96 is caught
+  by a check added to the errors run after the release.
 
 The RTL was frozen at b4006fb and has changed three times since, each time with the
 sign-off report named in the commit: the completion unit's turn-slot read is
@@ -96,7 +97,7 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 | No control output unknown after reset | `make reset_x` passes | signoff-4, 8abf40d with flow 096a77f | met |
 | 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench and goal) | signoff-4, 8abf40d with flow 096a77f; bench-range, 744fd89 | met in simulation |
 | Coverage 90% of lines and branches | 99.7% of lines and 99.5% of branches (sign-off coverage check) | signoff-4, 8abf40d with flow 096a77f | met |
-| Mutants (85% over all modules, 70% in control logic) | 90% and 90% (sign-off mutants check); of the five survivors, three are argued equivalent or unobservable in runs/mutants.rst and two in control logic (96, 101) are not yet analysed and have no better test | signoff-4, 8abf40d with flow 096a77f; pass-6, a565e0f | met |
+| Mutants (85% over all modules, 70% in control logic) | 90% and 90% (sign-off mutants check); with the errors run's saturation check added after the release, 19 of 20 in control logic (survivor 96 caught); survivor 101 is argued unobservable at the ports, not proven, and has no test (runs/mutants.rst) | signoff-4, 8abf40d with flow 096a77f; pass-6, a565e0f | met |
 | Completion to grant within 6 cycles | latency run passes, offsets unchanged by the pipeline stage | sign-off bench, 744fd89 | met in simulation |
 | Pool stress run, every stream progressing | passes at 512, 1,024 and 1,536 tags | bench-range, 744fd89 | met in simulation |
 | Size about 48,000 cells (locked 96,000) | 95,756 cells in the synthesised netlist (88,846 without buffers and ties, inside the size check's bar), 112,642 placed | signoff-4, 8abf40d with flow 096a77f | over the estimate; inside the locked size |
