@@ -437,6 +437,16 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 (DRC and routing checks)
      - 20,699.9 (sign-off)
 
+   * - `signoff-6`_
+     - 8abf40d, release commit 2dc5593 (v1.0)
+     - whole ``make signoff THREADS=12`` in a fresh clone at the release commit, signoff-4's stages to the GDS kept: SIGNOFF PASS (28 checks); targets miss only clock insertion
+     - +55.3 (sign-off)
+     - 0
+     - +5.0 ps at sign-off (FF)
+     - 0
+     - 0 (DRC and routing checks)
+     - 20,699.9 (sign-off)
+
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
 .. _place-b: place-b.rst
@@ -468,3 +478,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _eco-6: eco-6.rst
 .. _signoff-4: signoff-4.rst
 .. _signoff-5: signoff-4.rst
+.. _signoff-6: signoff-4.rst

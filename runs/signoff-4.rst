@@ -1,5 +1,5 @@
 =====================================================================
-signoff-4 and signoff-5: whole make signoff at 096a77f, and release
+signoff-4 to signoff-6: whole make signoff, release run, release commit
 =====================================================================
 
 ``make signoff THREADS=12`` (``FLOW_ECO=2``, the default) in a fresh clone
@@ -189,14 +189,40 @@ The mutants check's notes name the same five survivors as before
 (``runs/mutants.rst``), two of them in control logic (96 and 101) not yet
 analysed.
 
+signoff-6: make signoff at the release commit
+============================================
+
+``make signoff THREADS=12`` in a fresh clone at the release commit 2dc5593
+(tag ``v1.0``). Its build folder held signoff-4's stages up to the GDS (hard
+links, marked up to date with ``make -t build/flow/final.gds``), since the
+design, flow and constraint files of 2dc5593 are those of 096a77f; only the
+pending list differs among the files that make and sign-off read. Make ran
+``signoff run signoff/yangtze_psr.toml --record`` and the project's checks::
+
+   PASS  lvs          7 of 7 items passed, 775 s
+   PASS  slack        72 of 72 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 1998 s
+   PASS  ir           3 of 3 items passed, 2531 s
+   PASS  routing      6 of 6 items passed, 2750 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS yangtze_psr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every one of the 28 checks passes, as listed for signoff-4 above, and the
+record it wrote equals signoff-4's. The project's checks gave the same lines as
+in signoff-4: views_check 40 of 40, final_timing (setup +55.3 ps at SS,
+hold +5.0 ps at FF), SCAN SHIFT PASS through all eight chains, RESET X
+PASS, and targets with utilisation 51.12%, SLVT 10.78% and skew 75.7 ps
+passing and clock insertion 390.2 ps failing. The run took 1 h 11 min
+(21:21 to 22:32), and make's exit status was 2, from the target.
+
 Result
 ======
 
-The layout of signoff-4 passes every check of the sign-off command, with
-the release bars applied (signoff-5). The whole ``make signoff`` of
-signoff-4 failed only on its stale pending row, and its project checks pass
-but for clock insertion. The design is not signed off, because clock
-insertion misses its target (390.2 ps against 350 ps) after the four tree
-forms of runs clock-2 and clock-3. A whole ``make signoff`` at the release
-commit was not run again: the run takes about two hours, and its inputs
-other than the pending list are those of signoff-4.
+At the release commit, one ``make signoff`` gives SIGNOFF PASS (signoff-6),
+and ``signoff run --release`` gives SIGNOFF PASS on the same layout
+(signoff-5). The project's checks pass but ``targets``, which misses clock
+insertion (390.2 ps against 350 ps) after the four tree forms of runs
+clock-2 and clock-3, so the design is not signed off. signoff-6 and its
+release run were not rebuilt from the synthesis: their stages up to the
+detailed route are pass-8's, and the ECO, final and GDS stages signoff-4's,
+all made by the committed scripts.

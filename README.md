@@ -28,7 +28,8 @@ interface*, integration notes and the design review table).
 The design is **not signed off**: clock insertion misses its target
 (390.2 ps from the PLL pin against 350 ps), and stays listed in
 `signoff/pending` after the four tree forms of runs clock-2 and clock-3.
-Every check of the sign-off command passes on the final database.
+Every check of the sign-off command passes on the final database, and the
+sign-off command's verdict at the release commit is SIGNOFF PASS.
 
 The figures below come from signoff-4 (`runs/signoff-4.rst`), one whole
 `make signoff THREADS=12` in a fresh clone at 096a77f, with pass-8's stages
@@ -48,15 +49,16 @@ removed in fa3df6d. The project's checks of that run pass (`final_timing`,
 `views_check`, `scan_sim`, `reset_x`), and `targets` misses only clock
 insertion. `runs/signoff.csv` is signoff-4's record.
 
-Release 1.0 is tagged `v1.0`, at the commit that records the release run
-signoff-5. That run, `signoff run --release` in a fresh clone at fa3df6d on
-signoff-4's final database and GDS, gives **SIGNOFF PASS** (29 checks,
-the release bars applied and the figures equal to the record). The
-design, flow and constraint files of fa3df6d and of the release commit are
-those of signoff-4's 096a77f; the commits between them change documents,
-run records and the pending list only. No whole `make signoff` was run at
-the release commit itself. The release is not a sign-off of the design,
-because the project's own `targets` check misses clock insertion.
+Release 1.0 is tagged `v1.0`, at 2dc5593. At that commit one whole `make
+signoff THREADS=12` in a fresh clone, with signoff-4's stages up to the GDS
+kept, gives **SIGNOFF PASS** (signoff-6, 28 checks), and `signoff run
+--release` on the same layout at fa3df6d gives **SIGNOFF PASS** as well
+(signoff-5, 29 checks, the release bars applied and the figures equal to
+the record). The design, flow and constraint files of fa3df6d and 2dc5593
+are those of signoff-4's 096a77f; the commits between them change
+documents, run records and the pending list only. The release is not a
+sign-off of the design, because the project's own `targets` check misses
+clock insertion.
 
 What is open:
 
