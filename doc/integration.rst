@@ -460,7 +460,8 @@ one when it changes the PLL's configuration.
      - The register domain runs on. ``STATUS`` shows the reset, ``STATUS[4]``
        is set, local registers are served and core accesses wait
      - Every core transfer stops (see below). An access already crossing to
-       the core is acknowledged after initialisation without being performed
+       the core is acknowledged after initialisation without being performed,
+       and one that the core had performed is acknowledged with its result
    * - PLL unlocked, after a change of its configuration
      - The core, as for ``rst_n``, with its clock and ``clk_core_out``
        stopped low until the PLL locks again

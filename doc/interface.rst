@@ -435,9 +435,9 @@ happens before or during the queue's turn. ``S_WAITING`` shows each of these
 changes to every read that reaches the core after the cycle in which it was
 made.
 
-A completion accepted at the north pins in cycle 0 makes its tag and credits
-available to a grant in cycle 6 or earlier, for a turn of the same stream
-that is running or that opens next. Grants are not visible at the ports, so
+A completion that transfers at the north pins on the edge that ends cycle 0
+makes its tag and credits available to a grant in cycle 6 or earlier, for a
+turn of the same stream that is running or that opens next. Grants are not visible at the ports, so
 the testbench checks the consequence. A turn of that stream opened by a
 doorbell taken in cycle 6 or later is never refused for want of that tag or
 those credits, provided the stream is in the current batch or more than
@@ -466,7 +466,7 @@ with them the release of turn slots, so it can slow the whole block.
    * - Bits
      - Field
    * - [24:0]
-     - ``head`` after the close
+     - ``head`` after the close, as ``Q_HEAD`` then reads it
    * - [31:25]
      - Zero
    * - [42:32]
@@ -486,9 +486,10 @@ listed are served in the ``refclk`` domain at once, with ``reg_ack`` rising one
 reset or memory initialisation. The counters and the queue and stream windows
 are carried to the core and back, and an access to them waits while the core
 is in reset or memory initialisation. Any address not listed reads 0, and
-writes to it are ignored. While ``STATUS[4]`` is clear, writes to read-only
-registers and fields are ignored, and they neither set ``STATUS[3]`` nor
-count as refused.
+writes to it are ignored. Bits outside the listed fields read 0, and writes to
+them are ignored. While ``STATUS[4]`` is clear, writes to read-only registers
+and fields are ignored, and they neither set nor clear ``STATUS[3]`` nor count
+as refused.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -511,7 +512,8 @@ count as refused.
    * - 0x0008
      - ``PLL_CONFIG``
      - RW
-     - [7:0] PLL multiplier, reset 0x08 (800 MHz from 100 MHz)
+     - [7:0] PLL multiplier, reset 0x08 (800 MHz from 100 MHz). Values above
+       0x08 must not be programmed, because the core is timed at 800 MHz
    * - 0x0010
      - ``STALE_CPL_COUNT``
      - RO
@@ -604,7 +606,7 @@ acknowledged in both cases.
 and at a core reset.
 ``Q_HEAD`` and ``Q_TAIL`` store all 25 written bits and read back as written,
 and the block applies the ring mask when it uses them. A doorbell stores its
-tail already masked.
+tail already masked, and a close that moves ``head`` stores it masked.
 
 A write to ``Q_CONTROL`` sets the enable to bit 0 and clears the error flag
 when bit 1 is one. If the queue is then enabled, free of error, owes bytes and
@@ -665,8 +667,10 @@ reset is asserted asynchronously and released on the core clock, and
 cycles of memory initialisation have ended, the block accepts no transfer.
 ``qm_db_ready`` and ``cxl_cpl_ready`` are low, all output valids are low, and
 register accesses to the core wait. ``qm_db_ready`` and ``cxl_cpl_ready``
-rise together after 2,050 cycles with ``core_reset`` low, and the first cycle
-in which they are high can carry a transfer.
+rise together after 2,049 to 2,051 cycles with ``core_reset`` low (2,050 in
+RTL simulation), because ``core_reset`` and the internal core reset come from
+two synchronisers that can release one cycle apart. The first cycle in which
+the readies are high can carry a transfer.
 
 A reset by ``rst_n`` clears the pin registers at the first ``clk_core_out``
 edge after ``core_reset`` rises, so a valid or ready can stay high for that
@@ -691,7 +695,9 @@ of memory initialisation, two to three ``refclk`` cycles after the core, and
 ``STATUS[4]`` is set. An access to a counter or a window that was in flight
 to the core when the reset started is acknowledged after initialisation
 without being performed. A window write is refused as described under
-Registers, a counter write is ignored, and a read returns 0.
+Registers, a counter write is ignored, and a read returns 0. An access that
+the core had performed before the reset is acknowledged with its result, also
+while the core is in reset.
 
 Register domain reset
 ---------------------
@@ -716,7 +722,8 @@ PLL reconfiguration
 A write of a new value to ``PLL_CONFIG`` unlocks the PLL at once, which resets
 the core and stops ``clk_core_out`` (held low) until the PLL locks again on
 the 64th ``refclk`` edge after the change. The core clock then runs at 100 MHz
-times the new value (0 is taken as 1), and the core leaves reset and
+times the new value (0 is taken as 1). The PLL model rounds each half period
+to the nearest picosecond (3,334 ps at 3). The core leaves reset and
 initialises its memories. The write is acknowledged without waiting for the
 lock. Writing the value the register already holds changes nothing.
 
@@ -784,7 +791,9 @@ stream, tag or register, or says that their order is free.
      - ``ID``, ``STATUS``, ``PLL_CONFIG``, ``QUEUE_SELECT``, ``STREAM_SELECT``
        and unlisted addresses are served at once. The counters and windows
        wait, and an access to them already in flight when the reset started
-       is acknowledged after initialisation without being performed
+       is acknowledged after initialisation without being performed. One
+       that the core had performed before the reset is acknowledged with its
+       result, also while the core is in reset
    * - Queue or stream window write while ``STATUS[4]`` is set
      - Refused and acknowledged, also for ``Q_CONTROL``, ``Q_QUANTUM``,
        ``S_CREDIT_LIMIT`` and ``S_TAG_CAP``

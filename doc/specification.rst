@@ -776,7 +776,8 @@ and gives ``clk_core`` at 800 MHz and ``lock``. Its output latency of 60 ps is
 modelled as the clock's source latency. The model locks on the 64th ``refclk``
 edge after the last change of its configuration, drops ``lock`` at once on a
 change, and holds the output low while unlocked. Its output runs at 100 MHz
-times the configuration. ``clk_core`` and ``refclk`` are asynchronous.
+times the configuration, with each half period rounded to the nearest
+picosecond (3,334 ps at 3). ``clk_core`` and ``refclk`` are asynchronous.
 ``PLL_CONFIG`` lives in the ``refclk`` domain, because the core clock does not
 run until the PLL locks.
 
@@ -824,7 +825,9 @@ memory initialisation starts.
 ``core_reset`` is driven by a second synchroniser on the same asynchronous
 reset (``u_clock_reset/u_core_reset_out_sync``), placed at the pin, so that its
 release is timed from flops at the pin and not from the synchroniser beside
-the PLL. Both synchronisers release in the same cycle. Synthesis marks every
+the PLL. The two synchronisers can release one cycle apart, because the
+asynchronous reset reaches them more than 200 um apart and a clock edge can
+fall between the two arrivals. Synthesis marks every
 flop with an asynchronous reset ``keep``, because the copies have equal inputs
 and would otherwise be merged into one.
 
@@ -847,7 +850,7 @@ ignore the block's valids and readies while it is high.
 
 Memory initialisation takes 2,048 cycles, one address a cycle, and
 ``init_busy`` is high from the start of the reset until it ends. Counted from
-the release of the synchronisers, the readies at the pins therefore wait one
+the release of ``u_core_reset_sync``, the readies at the pins therefore wait one
 cycle for the unit resets, 2,048 cycles for initialisation and one cycle for
 their own registers. The resulting figure at the ports is given in the
 interface specification, section Core reset.
@@ -879,7 +882,9 @@ the queue or stream window is refused without being performed. The core would
 otherwise replay a write that was in flight when it reset onto the cleared
 context, and could enable a queue whose ring reads zero. An access that was
 in flight to the core when the core reset is answered after initialisation
-without being performed, a write as refused and a read with 0. Software
+without being performed, a write as refused and a read with 0. An access that
+the core had performed before the reset is acknowledged with its result, also
+while the core is in reset. Software
 clears ``STATUS[4]`` once ``STATUS[2]`` shows initialisation done, and only
 then programs the block.
 

@@ -32,8 +32,10 @@ module pll_800m (
     end
   end
 
-  // Output period 10 ns / cfg. Lock rises on a refclk edge, and the first output edge follows it by
-  // the 60 ps output latency, so every cfg-th output edge lags a refclk edge by that latency.
+  // Output period 10 ns / cfg, each half period rounded to 1 ps by the time precision
+  // (3,334 ps at cfg 3). Lock rises on a refclk edge, and the first output edge follows it by
+  // the 60 ps output latency. Where the half period is exact (cfg 1, 2, 4, 5 and 8), every cfg-th
+  // output edge therefore lags a refclk edge by that latency.
   always begin
     oscillator = 1'b0;
     wait (lock === 1'b1);

@@ -2,6 +2,7 @@
 
 module yangtze_psr_reset_x_tb;
 
+  // zero-delay figure, since with real delays the two reset synchronisers can release a cycle apart
   localparam int READY_CYCLES = 2050;
   localparam int SETTLE_CYCLES = 4;
   localparam int TAIL_CYCLES = 1000;
