@@ -1732,7 +1732,9 @@ selected by ``+test=NAME``.
        writes, and enable with bytes owed and no doorbell
    * - ``latency``
      - The six-cycle completion-to-grant figure for a held and a newly
-       loaded stream, and the pipeline model's cases
+       loaded stream, for a running turn whose grant in cycle 6 meets a
+       return together with a stream register read and a release, and the
+       pipeline model's cases
    * - ``races``
      - Doorbells every cycle around picks, back-to-back completions of
        alternating streams, credit-limited turns and long request stalls

@@ -118,7 +118,8 @@ was added for it. The argument was made by reading the RTL and the
 specification, not by a proof, and the longest run of other operations that
 can hold a return was not bounded. A test that meets a grant request of a
 running turn in cycle 6 with a return held by a release and a register
-operation in consecutive cycles might see the mutant, and was not written.
+operation in consecutive cycles might see the mutant. It was written later
+and is recorded under Survivor 101 in a running turn.
 
 ``signoff run signoff/yangtze_psr.toml --only mutants -j 2`` with the new
 check caught 27 of 30 over all modules (90%, one more replaced as
@@ -133,3 +134,97 @@ fixed 0xFFFF, which changes no verdict::
 
 Coverage, gate-level simulation and the rest of sign-off were not run on the
 changed bench.
+
+Survivor 101 in a running turn
+==============================
+
+The mutant holds a credit return for as long as other operations are offered
+at the stream pipeline's entry. A return offered in C3 (specification, section
+Completions and closes) that meets one other operation in C3 and another in
+C4 enters in C5 and is merged in C6, so a grant in cycle 6 is answered without
+its credits. While a turn runs, only releases and stream register operations
+reach that entry. Closes enter the context store at most every other cycle
+and the register port carries one access at a time, so a return is held for
+two cycles only when a register access falls next to the release of a close.
+
+The latency run now ends with trials that build this case. Queue 66 sends six
+256-byte writes on stream 18, whose limit of 24 credits leaves the sixth
+waiting for a held write of queue 65. The testbench holds ``pb_req_ready``
+low, so the first five requests fill the request stage and the sixth write
+waits for a request slot. The held completion is then injected and
+``pb_req_ready`` raised so that the sixth write's header leaves ten edges
+after the completion's edge. Because the header, like the packet buffer
+request, transfers on the fifth edge after the edge that sets the grant
+request (specification, section Packet buffer latency), this places the grant
+in cycle 6. The lag from ``pb_req_ready`` to the header is measured in a first
+trial with the completion 39 cycles ahead, and every granted trial checks
+that the header left exactly ten edges after the completion. Around the
+return, an ``S_CREDITS_USED`` read of stream 18 and the close of the disabled
+queue 67, which sends a release, reach the stream pipeline. The read crosses
+from ``refclk``, so the completion is moved over one ``refclk`` period (17 to
+24 core cycles after the edge that raises the read), and the close over two
+leads (10 and 11 cycles ahead of the completion). The window was placed from a
+trace of the allocator's entry in a separate build of the RTL, in which the
+read was offered in the 25th core cycle after the edge that raised it and the
+release 14 cycles after the disabled queue's completion. A trial fails when
+the sixth write is refused, since its grant came in cycle 6 after the
+completion that freed its credits. The check looks at the ports alone.
+
+``signoff run signoff/yangtze_psr.toml --only bench --out build/so_bench -j 2``
+passed all eleven runs (15 of 15 items). The latency run prints::
+
+   latency: running turn, header 7 edges after pb_req_ready rises
+   latency: running turn, grant in cycle 6, close 10 cycles ahead, completion after the read:writes in the first turn 17:6 18:6 19:6 20:6 21:6 22:6 23:6 24:6
+   latency: running turn, grant in cycle 6, close 11 cycles ahead, completion after the read:writes in the first turn 17:6 18:6 19:6 20:6 21:6 22:6 23:6 24:6
+   BENCH PASS
+
+``make bench_512`` and ``make bench_1536`` also passed all eleven runs, with
+the same lines for the running turn at both tag counts.
+
+A bench built with the sign-off command's Verilator command line from a copy
+of the RTL with the mutant applied by hand, and run with the same arguments,
+refuses the sixth write in three trials::
+
+   BENCH FAIL running turn: sixth write refused in cycle 6 after the completion, 21 cycles after the read, close 10 ahead (cycle 16756, 21580000)
+   latency: running turn, grant in cycle 6, close 10 cycles ahead, completion after the read:writes in the first turn 17:6 18:6 19:6 20:6 21:5 22:6 23:6 24:6
+   BENCH FAIL running turn: sixth write refused in cycle 6 after the completion, 20 cycles after the read, close 11 ahead (cycle 19660, 25210000)
+   BENCH FAIL running turn: sixth write refused in cycle 6 after the completion, 21 cycles after the read, close 11 ahead (cycle 20140, 25810000)
+   BENCH FAIL latency: 3 checks failed
+
+In a trace of the first failing case in the separate build, the return is
+offered with the read in C3, waits behind it and behind the release in C4,
+enters in C5, and the grant request in C6 is refused for credits. The same
+command line on the unmodified RTL passes. The check that a granted sixth
+write left ten edges after the completion was seen to fail in a separate
+build whose trials raise ``pb_req_ready`` one cycle early. There every trial
+is granted in cycle 5, which is the slack that the specification gives::
+
+   BENCH FAIL running turn: header 9 cycles after the completion, planned 10 (in cycle 6 after the completion, 17 cycles after the read, close 10 ahead) (cycle 15068, 19470000)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - RTL with mutant 101
+   * - Before, the bench of the last mutant run
+     - Passes
+     - Passes, so the mutant survived that run
+   * - After
+     - Passes, 17 of 17 running-turn trials send six writes in the first turn
+     - Latency run fails, 3 of 16 timed trials refuse the sixth write
+
+The trials lengthen the latency run from 17 us to 28 us of simulated time,
+and from 1.2 s to 2.0 s of wall time. The eleven runs, run one after another
+on a shared machine, took 36.9 s before the change and 34.9 s after it, the
+difference being noise in the longer runs. The sign-off command's
+``rtl_simulation_s`` read 48.3 s before and 47.6 s after, both on a machine
+busy with other simulations, which is above the 40 s that the requirements
+allow and should be measured again on a quiet machine.
+
+The mutant run of the sign-off command was not repeated with the new trials,
+so that 101 is caught there is expected from this hand-built bench and not
+shown. Coverage, gate-level simulation and the rest of sign-off were not run
+on the changed bench. The earlier fall of ``cxl_cpl_ready`` that the mutant
+can also cause is still not tested, and the trials place the read and the
+release by a measured window rather than a figure of the specification.

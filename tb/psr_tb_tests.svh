@@ -1050,6 +1050,139 @@
     wait_drained(4000, "latency trial");
   endtask
 
+  // the held completion of a queue's oldest write, taken out of the schedule
+  task automatic withdraw(int queue, output completion_t entry);
+    logic [10:0] tag;
+    tag = model.writes[queue][0].tag;
+    foreach (u_north.pending[i])
+      if (u_north.pending[i].tag[10:0] == tag) begin
+        entry = u_north.pending[i];
+        u_north.pending.delete(i);
+        return;
+      end
+    fail($sformatf("no completion scheduled for tag %0d of queue %0d", tag, queue));
+  endtask
+
+  // Completion to grant in a running turn. Queue 66 sends six 256-byte writes on stream 18, whose
+  // 24 credits leave the sixth waiting for a held write of queue 65. The packet buffer holds the
+  // first five requests, so the sixth asks for its grant only after pb_req_ready rises, and a
+  // header ten edges after the completion's edge means a grant in cycle 6. An S_CREDITS_USED read
+  // and the close of the disabled queue 67, which sends a release, reach the stream pipeline
+  // around the return. Events are counted in core cycles from the refclk edge that raises the read.
+  task automatic running_trial(int complete_at, int close_at, int release_at, output int sent, output longint gap);
+    completion_t held;
+    completion_t closing;
+    longint closes_before;
+    logic [24:0] head_before;
+    longint headers_before;
+    longint delivered_before;
+    longint delivered;
+    logic [31:0] used;
+    bit done;
+    bit read_over;
+    int last;
+
+    // held writes of queues 65 and 67
+    completion_latency = 100000;
+    add_bytes(65, 256);
+    add_bytes(67, 64);
+    while (model.writes[65].size() == 0 || model.writes[67].size() == 0)
+      core_cycles(4);
+    withdraw(65, held);
+    withdraw(67, closing);
+    enable_queue(67, 0);
+
+    // five requests held at the packet buffer
+    completion_latency = 20;
+    u_pb.hold_ready_low = 1;
+    closes_before = model.closes[66];
+    head_before = model.head[66];
+    headers_before = u_north.header_count;
+    add_bytes(66, 1536);
+    while (u_north.header_count - headers_before < 5)
+      core_cycles(4);
+    core_cycles(16);
+
+    // read, close, completion and packet buffer ready
+    last = complete_at > close_at ? complete_at : close_at;
+    last = release_at > last ? release_at : last;
+    delivered_before = delivery_cycle[held.tag[10:0]];
+    delivered = -1;
+    read_over = 0;
+    @(negedge refclk);
+    fork
+      begin
+        u_reg.access_now(0, REG_S_CREDITS_USED, 0, used, done);
+        read_over = 1;
+      end
+    join_none
+    for (int k = 1; k <= last || delivered < 0; k++) begin
+      core_cycles(1);
+      if (delivered < 0 && delivery_cycle[held.tag[10:0]] != delivered_before)
+        delivered = delivery_cycle[held.tag[10:0]];
+      if (k == close_at)
+        u_north.inject(closing.tag, 0);
+      if (k == complete_at)
+        u_north.inject(held.tag, 0);
+      if (k == release_at)
+        u_pb.hold_ready_low = 0;
+    end
+    while (!read_over)
+      core_cycles(1);
+    if (!done)
+      fail("S_CREDITS_USED read in a running turn not acknowledged");
+
+    // the sixth write is in the first turn when it was granted
+    while (model.closes[66] == closes_before)
+      core_cycles(1);
+    sent = int'((model.head[66] - head_before) & model.mask_of(66));
+    gap = header_cycle[66] - delivered;
+    wait_drained(4000, "running turn trial");
+    enable_queue(67, 1);
+  endtask
+
+  // a granted sixth write must also have left at the planned edge, or the trial missed cycle 6
+  task automatic running_verdict(int sent, longint gap, int planned, string where);
+    if (sent != 1536)
+      fail($sformatf("running turn: sixth write refused %s", where));
+    else if (planned != 0 && gap != planned)
+      fail($sformatf("running turn: header %0d cycles after the completion, planned %0d (%s)", gap, planned, where));
+  endtask
+
+  task automatic running_turn_trials();
+    int sent;
+    longint gap;
+    int lag;
+    string line;
+    setup_stream(18, 24, 64);
+    setup_queue(65, 18, 0, 48'h0000_0900_0000);
+    setup_queue(66, 18, 0, 48'h0000_0A00_0000, 64);
+    setup_queue(67, 19, 0, 48'h0000_0B00_0000);
+    enable_queue(65, 1);
+    enable_queue(66, 1);
+    enable_queue(67, 1);
+    select_stream(18);
+
+    // the lag from pb_req_ready to the header, measured with the completion well ahead
+    running_trial(1, 3, 40, sent, gap);
+    lag = int'(gap) - 39;
+    running_verdict(sent, gap, 0, "with the completion 39 cycles ahead of pb_req_ready");
+    $display("latency: running turn, header %0d edges after pb_req_ready rises", lag);
+
+    // The read crosses from refclk, so the completion is moved over one refclk period after it,
+    // and the close over two cycles.
+    for (int lead = 10; lead <= 11; lead++) begin
+      line = "";
+      for (int offset = 17; offset <= 24; offset++) begin
+        running_trial(offset, offset - lead, offset + 10 - lag, sent, gap);
+        line = {line, $sformatf(" %0d:%0d", offset, sent / 256)};
+        running_verdict(sent, gap, 10, $sformatf("in cycle 6 after the completion, %0d cycles after the read, close %0d ahead", offset, lead));
+      end
+      $display("latency: running turn, grant in cycle 6, close %0d cycles ahead, completion after the read:writes in the first turn%s", lead, line);
+    end
+    check_streams_idle(18, 19);
+  endtask
+
   task automatic test_latency();
     int sent;
     longint measured;
@@ -1106,6 +1239,8 @@
     add_bytes(64, 512);
     wait_drained(3000, "back-to-back grants");
     check_streams_idle(16, 16);
+
+    running_turn_trials();
     check_counters();
   endtask
 

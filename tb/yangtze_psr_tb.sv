@@ -174,6 +174,7 @@ module yangtze_psr_tb;
   bit core_reset_seen;
   longint delivery_cycle [2048];
   longint doorbell_cycle [QUEUES];
+  longint header_cycle [QUEUES];
   bit log_requests;
   int request_log [$];
   longint tag_zero_headers [$];
@@ -232,6 +233,7 @@ module yangtze_psr_tb;
         else if (completion_jitter > 0)
           due += $urandom_range(completion_jitter);
         u_north.schedule(write.header[94:81], status, due);
+        header_cycle[queue] = write.header_cycle;
         if (write.header[91:81] == 0 && tag_zero_headers.size() < 2)
           tag_zero_headers.push_back(write.header_cycle);
       end
