@@ -222,9 +222,21 @@ difference being noise in the longer runs. The sign-off command's
 busy with other simulations, which is above the 40 s that the requirements
 allow and should be measured again on a quiet machine.
 
-The mutant run of the sign-off command was not repeated with the new trials,
-so that 101 is caught there is expected from this hand-built bench and not
-shown. Coverage, gate-level simulation and the rest of sign-off were not run
-on the changed bench. The earlier fall of ``cxl_cpl_ready`` that the mutant
+``signoff run signoff/yangtze_psr.toml --only lock,design,bench,coverage,mutants
+-j 2`` at 1240143, in a fresh clone with its own output folder and beside a
+flow run at 12 threads, passed all five checks. Its mutant table scores 101 as
+caught by the latency run, and control logic at 20 of 20 (17 caught, 3 hung)::
+
+   PASS  bench        15 of 15 items passed, 2871 s
+   PASS  coverage     12 of 12 items passed, 2962 s
+   PASS  mutants      2 of 2 items passed, 3929 s
+   figures: bench_workload_start_ns=43939 bench_workload_end_ns=49939 bench_north_gbps=51.2
+   101,control,caught,test=latency,"rtl/psr_pool_allocator.sv:172: u_pool_allocator.other_waited inverted in 'other_pending && other_waited', in the logic of u_pool_allocator.take_return"
+
+Over all modules it caught 27 of 30 (90%, 25 caught and 2 hung, one more
+replaced as equivalent), with 3, 9 and 12 surviving as before. Its report
+gives ``rtl_simulation_s`` 32.3 s, lines 99.75% and branches 99.55%.
+Gate-level simulation and the rest of sign-off were not run on the changed
+bench. The earlier fall of ``cxl_cpl_ready`` that the mutant
 can also cause is still not tested, and the trials place the read and the
 release by a measured window rather than a figure of the specification.

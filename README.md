@@ -65,11 +65,13 @@ What is open:
 - **Clock insertion** is 390.2 ps from the PLL pin against 350 ps, in every
   tree form tried (pending row `clock_insertion`; specification, Clock
   tree, for the stage budget that limits it).
-- The control-logic mutant 101 (the allocator's return order) survives
-  with no test: it only moves the cycle in which returned credits are back,
-  which the ports do not show within the promised six cycles, an argument
-  made by reading, not a proof (`runs/mutants.rst`). Survivor 96 is caught
-  by a check added to the errors run after the release.
+- The bench changed after the release: the errors run checks the
+  dropped-beat counter's saturation, and the latency run meets a running
+  turn's grant in cycle 6 with the credit return held by a stream register
+  read and a release. The sign-off command's bench, coverage and mutant
+  checks pass on it (all control-logic mutants caught, `runs/mutants.rst`),
+  but gate-level simulation and the rest of sign-off have not been run on
+  the changed bench.
 
 The RTL was frozen at b4006fb and has changed three times since, each time with the
 sign-off report named in the commit: the completion unit's turn-slot read is
@@ -98,9 +100,9 @@ word (8abf40d), after pass-6's sign-off run missed setup by 59.6 ps on them.
 | Scan: eight chains within one flop | 3,810 and 3,811 flops, 30,485 in all; `make scan_sim` passes through every chain of the final netlist | signoff-4, 8abf40d with flow 096a77f | met |
 | No control output unknown after reset | `make reset_x` passes | signoff-4, 8abf40d with flow 096a77f | met |
 | 51.2 GB/s sustained (`bench_north_gbps`) | 51.2 GB/s (sign-off bench and goal) | signoff-4, 8abf40d with flow 096a77f; bench-range, 744fd89 | met in simulation |
-| Coverage 90% of lines and branches | 99.7% of lines and 99.5% of branches (sign-off coverage check) | signoff-4, 8abf40d with flow 096a77f | met |
-| Mutants (85% over all modules, 70% in control logic) | 90% and 90% (sign-off mutants check); with the errors run's saturation check added after the release, 19 of 20 in control logic (survivor 96 caught); survivor 101 is argued unobservable at the ports, not proven, and has no test (runs/mutants.rst) | signoff-4, 8abf40d with flow 096a77f; pass-6, a565e0f | met |
-| Completion to grant within 6 cycles | latency run passes, offsets unchanged by the pipeline stage | sign-off bench, 744fd89 | met in simulation |
+| Coverage 90% of lines and branches | 99.7% of lines and 99.5% of branches (sign-off coverage check) | signoff-4, 8abf40d with flow 096a77f; mutants run at 1240143 | met |
+| Mutants (85% over all modules, 70% in control logic) | 90% over all modules and 100% (20 of 20) in control logic (sign-off mutants check, `--only lock,design,bench,coverage,mutants`); survivors 3, 9 and 12, argued in runs/mutants.rst | mutants run at 1240143 (runs/mutants.rst) | met |
+| Completion to grant within 6 cycles | latency run passes, for a held and a newly loaded stream through a doorbell and for a running turn's grant in cycle 6 | sign-off bench, 744fd89; mutants run at 1240143 | met in simulation |
 | Pool stress run, every stream progressing | passes at 512, 1,024 and 1,536 tags | bench-range, 744fd89 | met in simulation |
 | Size about 48,000 cells (locked 96,000) | 95,756 cells in the synthesised netlist (88,846 without buffers and ties, inside the size check's bar), 112,642 placed | signoff-4, 8abf40d with flow 096a77f | over the estimate; inside the locked size |
 | Bench at `NUM_TAGS` = 512 and 1,536 (`make bench_512`, `make bench_1536`) | all 11 runs pass at 512, 1,024 and 1,536; 25.89 GB/s at 512 tags, at the turn-slot bound of 25.9 GB/s | bench-range, 744fd89 | met |
