@@ -447,6 +447,16 @@ clock tree and routing exist. Hold is at the fast corner.
      - 0 (DRC and routing checks)
      - 20,699.9 (sign-off)
 
+   * - `signoff-7`_
+     - 8abf40d, flow 096a77f, at c1c0153
+     - whole ``make signoff THREADS=12`` from an empty build folder; every stage to the global route gives pass-8's figures; not followed past the start of the detailed route
+     - +43.7 platform, +2.7 coupled (global route)
+     - 0
+     - +12.7 ps platform, +15.4 ps coupled (global route)
+     - 0
+     - not reached
+     - 21,062 (flow report)
+
 .. _synth-first: synth-first.rst
 .. _place-a: place-a.rst
 .. _place-b: place-b.rst
@@ -479,3 +489,4 @@ clock tree and routing exist. Hold is at the fast corner.
 .. _signoff-4: signoff-4.rst
 .. _signoff-5: signoff-4.rst
 .. _signoff-6: signoff-4.rst
+.. _signoff-7: signoff-7.rst

@@ -47,7 +47,10 @@ and mutants. Its verdict is nevertheless **SIGNOFF FAIL**, on one item: the
 pending row for routing, which the run itself made stale. The row was
 removed in fa3df6d. The project's checks of that run pass (`final_timing`,
 `views_check`, `scan_sim`, `reset_x`), and `targets` misses only clock
-insertion. `runs/signoff.csv` is signoff-4's record.
+insertion. `runs/signoff.csv` is signoff-4's record. A later whole `make
+signoff THREADS=12` from an empty build folder at c1c0153 (signoff-7,
+`runs/signoff-7.rst`) gave pass-8's figures at every stage to the global
+route, and was not followed past the start of the detailed route.
 
 Release 1.0 is tagged `v1.0`, at 2dc5593. At that commit one whole `make
 signoff THREADS=12` in a fresh clone, with signoff-4's stages up to the GDS
